@@ -175,7 +175,7 @@ value, clipped to -31 to 31:
 * prior term (turbo detector only): for each of the two bits, ``|p|`` when the
   branch's bit disagrees with the sign of the prior ``p`` (bit 1 when ``p < 0``,
   bit 0 when ``p >= 0``), else 0;
-* branch metric: ``g = min(c + prior term, 63)``, 6 bits.
+* branch metric: ``g = min(c + prior term, 42)``, 6 bits.
 
 The expected value of a sample uses the target set named by the position's
 tag (Sector edges and configuration).
@@ -192,9 +192,11 @@ State metrics are 8-bit and wrap modulo 256.
   way.
 * Spread bound: any state at step ``k+2`` is reached from any state at step
   ``k`` in two steps, so the spread of the eight metrics never exceeds twice
-  the largest branch metric, 2 x 63 = 126, which is below 128. Modulo
-  comparison is therefore exact. The model and an RTL assertion check the
-  spread on every step.
+  the largest branch metric, 2 x 42 = 84. The four candidates of one compare
+  then differ by at most 84 + 42 = 126, which is below 128, so every modulo
+  comparison is exact. The model and an RTL assertion check the spread on
+  every step. A clip of 63 would let candidates differ by up to 189, and the
+  model saw wrong winners at a noise sigma of 4.
 
 Windows
 ~~~~~~~
@@ -233,10 +235,15 @@ Arithmetic
 
 * APP values are 7-bit and saturate at -63 and +63.
 * A position's APP values start as its first-pass channel LLRs, sign-extended.
-* A layer reads each of its 24 CBs, forms ``Q = sat7(APP - R_old)`` for every
-  edge, and keeps the smallest and second smallest ``|Q|`` (6 bits each), the
-  edge index of the smallest (5 bits, the first one on a tie), and the 24
-  signs (sign is 1 for a negative ``Q``).
+* A layer reads each of its 24 CBs and forms ``Q = sat7(APP - R_old)`` for
+  every edge. Each edge's magnitude is ``m = min(|Q|, 15)``. The layer keeps the
+  smallest and second smallest ``m`` (in 6-bit fields), the edge index of the
+  smallest (5 bits, the first one on a tie), and the 24 signs (sign is 1 for a
+  negative ``Q``).
+* The magnitude limit keeps ``|R|`` at 14 or less, so a saturated APP still
+  gives ``|Q|`` of at least 49. Without it a message can reach 62 against an
+  APP that saturates at 63, the next ``Q`` loses the check's information, and
+  the model decodes a noiseless sector with whole positions inverted.
 * The new message of an edge is ``R = s * max(m - 1, 0)``, where ``m`` is the
   second smallest magnitude for the edge of the smallest and the smallest for
   every other edge, and ``s`` is the product of the other 23 signs. The offset
@@ -264,7 +271,7 @@ Turbo prior and merge
 * Snapshot: in the slot where a position ``p`` is ``P-2``, the APP values of
   all 16 of its CBs are copied before any layer of that slot touches them. The
   prior of each bit is ``sat6(snapshot - e)``, where ``e`` is the first-pass
-  channel LLR.
+  channel LLR. Here and below ``sat6`` clips to -31 to 31.
 * The turbo detector produces ``e2`` for every bit, and the update
   ``u = e2 - e`` (7 bits, -62 to 62) is stored.
 * Merge: in the slot where ``p`` is ``P-4``, before any layer of that slot
@@ -427,8 +434,8 @@ Each entry that leaves the window is streamed out in full: 8 beats of 64 hard
 decisions and 32 beats of 16 soft values. Beat ``k`` of the hard-decision
 stream holds bits ``64k`` to ``64k+63`` of the position, bit ``i`` in
 ``hd_data[i]``, with 1 for a negative APP. Beat ``k`` of the soft stream holds
-the APP values of bits ``16k`` to ``16k+15`` saturated to 6 bits, value ``i`` in
-``so_data[6i+5:6i]``.
+the APP values of bits ``16k`` to ``16k+15`` clipped to -32 to 31, value ``i``
+in ``so_data[6i+5:6i]``.
 
 * ``hd_first`` and ``so_first`` mark the first beat of a sector, ``hd_last``
   and ``so_last`` its last beat. A sector's last position is position 74, or
