@@ -1,0 +1,99 @@
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+DESIGN_JSON ?= design.json
+BUILD ?= build/flow
+SDC ?= constraints/func.sdc
+SIGNOFF_CONFIG ?= signoff/lawu_jdd.toml
+TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])" 2>/dev/null)
+RTL_FILES := $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(d['files'] + [i + '/*' for i in d.get('inc') or []]))" 2>/dev/null)
+SETTINGS := flow/settings.tcl
+
+export FLOW_BUILD := $(BUILD)
+export FLOW_SDC := $(SDC)
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN := $(BUILD)/floorplan/$(TOP).odb
+GRID := $(BUILD)/pdn/$(TOP).odb
+SCAN := $(BUILD)/scan/$(TOP).odb
+PLACED := $(BUILD)/place/$(TOP).odb
+STITCHED := $(BUILD)/stitch/$(TOP).odb
+
+.PHONY: flow synth floorplan pdn scan place stitch early check-floorplan check-floorplan-bad check-chains FORCE
+flow: place
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+pdn: $(GRID)
+scan: $(SCAN)
+place: $(PLACED)
+stitch: $(STITCHED)
+
+# STAMPS
+# A stage reruns only when the content of its inputs changes. Its stamp holds a hash of them and is
+# rewritten only when that hash changes, so a new date alone never starts a run.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(sort $(wildcard $(1))); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+$(BUILD)/synth/inputs.sha256: $(DESIGN_JSON) FORCE
+	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SETTINGS) $(SDC),$(SYNTH_VERSION))
+$(BUILD)/floorplan/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/checks.tcl flow/pins.csv $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/pdn/inputs.sha256: $(FLOORPLAN) FORCE
+	$(call stamp,$(FLOORPLAN:.odb=.def) flow/pdn.tcl $(SETTINGS),$(LAYOUT_VERSION))
+$(BUILD)/scan/inputs.sha256: $(GRID) FORCE
+	$(call stamp,$(GRID:.odb=.def) flow/scan_swap.tcl $(SETTINGS),$(LAYOUT_VERSION))
+$(BUILD)/place/inputs.sha256: $(SCAN) FORCE
+	$(call stamp,$(SCAN:.odb=.def) flow/place.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/stitch/inputs.sha256: $(PLACED) FORCE
+	$(call stamp,$(PLACED:.odb=.def) flow/scan_stitch.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+
+# STAGES
+$(BUILD)/synth/rtl.f: $(BUILD)/synth/inputs.sha256
+	$(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(['+incdir+' + i for i in d.get('inc') or []] + d['files']))" > $@
+
+$(NETLIST): $(BUILD)/synth/inputs.sha256 $(BUILD)/synth/rtl.f
+	$(call synthesize,$(BUILD)/synth/rtl.f,$(SDC),$(@D)) 2>&1 | tee $(@D)/synth.log
+
+$(FLOORPLAN): $(BUILD)/floorplan/inputs.sha256
+	$(call layout,flow/floorplan.tcl) 2>&1 | tee $(@D)/floorplan.log
+
+$(GRID): $(BUILD)/pdn/inputs.sha256
+	$(call layout,flow/pdn.tcl) 2>&1 | tee $(@D)/pdn.log
+
+$(SCAN): $(BUILD)/scan/inputs.sha256
+	$(call layout,flow/scan_swap.tcl) 2>&1 | tee $(@D)/scan.log
+
+$(PLACED): $(BUILD)/place/inputs.sha256
+	$(call layout,flow/place.tcl) 2>&1 | tee $(@D)/place.log
+
+# Chains are stitched by location once the cells are placed.
+$(STITCHED): $(BUILD)/stitch/inputs.sha256
+	$(call layout,flow/scan_stitch.tcl) 2>&1 | tee $(@D)/stitch.log
+
+# CHECKS
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED:.odb=.def) --out $(BUILD)/early
+
+check-floorplan: $(PLACED)
+	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --pins flow/pins.csv \
+	  --floorplan $(FLOORPLAN:.odb=.def) --placed $(PLACED:.odb=.def)
+
+check-chains: $(STITCHED)
+	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --pins flow/pins.csv \
+	  --floorplan $(FLOORPLAN:.odb=.def) --placed $(PLACED:.odb=.def) --stitched $(STITCHED:.odb=.def)
+
+# The check must reject a layout that breaks the plan. A copy of the placed DEF gets smp_valid moved from
+# the west edge to the north edge, and this target passes only if the check fails on that copy.
+check-floorplan-bad: $(PLACED)
+	$(PYTHON) scripts/check_floorplan.py --move-pin smp_valid north $(PLACED:.odb=.def) $(BUILD)/place/moved_pin.def
+	! $(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --pins flow/pins.csv \
+	  --floorplan $(FLOORPLAN:.odb=.def) --placed $(BUILD)/place/moved_pin.def
+
+FORCE:

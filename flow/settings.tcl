@@ -1,0 +1,73 @@
+# SHARED
+set design_top lawu_jdd
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set thread_count 8
+set async_resets {rst_n s_axi_aresetn}
+
+# LIBRARIES
+# The slow corner comes first, so its units (ps, fF) hold; the SRAM models come last. RVT comes first
+# for flops and clock buffers. SLVT is offered to synthesis and repair, and the floorplan check holds
+# its share of the cells to the specification's 32%.
+set corner_vts {R L SL}
+set lib_files {}
+foreach vt $corner_vts {
+  set name [dict get {R RVT L LVT SL SLVT} $vt]
+  lappend lib_files \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${name}_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${name}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${name}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${name}_SS_nldm_211120.lib.gz
+}
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram7_64x256}
+foreach master $macro_masters {
+  lappend lib_files $platform_dir/lib/NLDM/$master.lib
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $corner_vts {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend cell_lefs $platform_dir/lef/$master.lef
+}
+
+# SYNTHESIS
+# DFFHQx4 and the falling-edge DFFLQx4 have Q outputs and no scan twin, the set/reset flop has none
+# either, and latches have no place in a full-scan design.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set core_utilization 0.52
+set aspect_ratio 1.6                     ;# height over width
+set core_margin 2.16                     ;# die edge to core, in um
+set macro_halo 2.0                       ;# keep-out round every macro, in um
+set pin_edge_channel 6.0                 ;# extra room at a macro's pin edge for hold buffers, in um
+set ingest_inset 4.0                     ;# ingest macros in from the west core edge, in um
+set ingest_bottom 8.0                    ;# lowest ingest macro above the core's south edge, in um
+set band_density 0.50                    ;# cell density that sizes the lane and register-file regions
+set pin_edge_margin 4.0                  ;# first and last pin slot in from the core's corners, in um
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7                  ;# M1 carries cell pins only
+set clock_layers M4-M7
+set pin_layer_vertical M5                ;# north and south pins
+set pin_layer_horizontal M4              ;# west pins
+set unit_prefixes {u_ingest u_det_first u_det_turbo u_ext_mem u_lanes u_chk_mem u_bank0 u_bank1 u_bank2 u_bank3
+                   u_app_rf u_sched u_out u_regs u_regs_core u_reset_sync}
+
+# SCAN
+set scan_chains 16
+set scan_core_clock clk
+set scan_axi_clock s_axi_aclk
+set scan_chain_axi 15                    ;# the one chain on s_axi_aclk, the others are on clk
+set sync_first_stage {*sync*.stage*}     ;# first flop of every sync_2ff
+set scan_swap {DFFHQNx SDFHx DFFLQNx SDFLx}   ;# plain flop name stem, scan twin stem
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+set setup_margin 0                       ;# ps
