@@ -78,7 +78,7 @@ test or run that covers it. Bench runs are named as ``+test=NAME``.
    * - DR-9
      - 8-bit modulo metrics overflow with unscaled branch metrics.
      - medium
-     - The branch metric is scaled by 1/16 and clipped to 42. Any state is
+     - The branch metric sums 4-bit absolute errors and is clipped to 42. Any state is
        reached from any other in two radix-4 steps, so the spread stays at or
        below 84, and the candidates of one compare within 126.
      - Spread assertions in the model and the RTL; ``saturate``.

@@ -168,10 +168,10 @@ Branch metric
 
 For a branch, each reader's two expected samples follow from the state and the
 two new bits through the target. With ``d`` the sample minus its expected
-value, clipped to -31 to 31:
+value, each sample gives an error term ``q = min(|d|, 31) >> 1``, from 0 to 15.
 
-* channel term: ``c = (d0[0]^2 + d0[1]^2 + d1[0]^2 + d1[1]^2) >> 4``, a sum over
-  both readers and both bits of the step;
+* channel term: ``c = q0[0] + q0[1] + q1[0] + q1[1]``, a sum over both readers
+  and both bits of the step, from 0 to 60;
 * prior term (turbo detector only): for each of the two bits, ``|p|`` when the
   branch's bit disagrees with the sign of the prior ``p`` (bit 1 when ``p < 0``,
   bit 0 when ``p >= 0``), else 0;
@@ -179,6 +179,15 @@ value, clipped to -31 to 31:
 
 The expected value of a sample uses the target set named by the position's
 tag (Sector edges and configuration).
+
+We use the absolute error rather than the squared error because it needs no
+squares and leaves 4-bit terms, which takes between a fifth and a quarter of
+the cells out of each detector. At this scale a right branch averages about 10
+at a noise sigma of 7. With the targets (14, 10, 3, 1) and (12, 11, 4, 2), a
+wrong first bit puts a branch at 47 before noise, so the clip acts mostly on
+wrong branches. In the model, full sectors with these targets decode without
+residual errors up to a sigma of 7.5, where the squared error scaled by 1/16
+left residual errors from a sigma of 7 on.
 
 Recursions
 ~~~~~~~~~~

@@ -67,8 +67,8 @@ def channel_terms(samples, taps):
     steps = samples.shape[1] // 2
     pairs = samples.reshape(2, steps, 2)
     difference = pairs[:, :, None, None, :] - expected[:, None, :, :, :]
-    difference = np.clip(difference, -DIFFERENCE_MAX, DIFFERENCE_MAX)
-    return (difference * difference).sum(axis=(0, 4)) >> 4
+    terms = np.minimum(np.abs(difference), DIFFERENCE_MAX) >> 1
+    return terms.sum(axis=(0, 4))
 
 
 def prior_terms(prior):

@@ -13,22 +13,35 @@ module branch_metric #(
   output logic [191:0] branch_metrics
 );
 
-  // STAGE 1: CLIPPED ERROR MAGNITUDES
-  // Entry 16 * (2 * reader + bit) + pattern, where bit is 0 for sample 2k
-  // and 1 for sample 2k+1, and pattern holds four target bits, newest first.
-  logic [127:0] expected;
-  logic [4:0]   magnitude [64];
-
-  assign expected = tag ? expected1 : expected0;
+  // STAGE 1: SAMPLES
+  logic [23:0] held_sample;
+  logic        held_tag;
 
   always_ff @(posedge clk) begin
-    for (int reader = 0; reader < 2; reader++) begin
-      for (int bit_index = 0; bit_index < 2; bit_index++) begin
-        for (int pattern = 0; pattern < 16; pattern++) begin
+    held_sample <= sample;
+    held_tag <= tag;
+  end
+
+  // STAGE 2: ERROR TERMS OF BOTH READERS
+  // Entry 16 * bit + pattern, where bit is 0 for sample 2k and 1 for sample
+  // 2k+1, and pattern holds four target bits, newest first. The target set is
+  // read a cycle after its tag was taken. That is safe because a set is
+  // refilled only when no position in the detectors still uses it.
+  logic [127:0] expected;
+  logic [4:0]   pair [32];
+  logic [6:0]   prior_term [4];
+
+  assign expected = held_tag ? expected1 : expected0;
+
+  always_ff @(posedge clk) begin
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      for (int pattern = 0; pattern < 16; pattern++) begin
+        logic [3:0] term [2];
+        for (int reader = 0; reader < 2; reader++) begin
           logic signed [9:0] measured;
           logic signed [9:0] reference;
           logic signed [9:0] error;
-          measured = 10'(signed'(sample[6*(2*reader + bit_index) +: 6]));
+          measured = 10'(signed'(held_sample[6*(2*reader + bit_index) +: 6]));
           if (pattern < 8) begin
             reference = 10'(signed'(expected[8*(8*reader + pattern) +: 8]));
           end else begin
@@ -36,30 +49,14 @@ module branch_metric #(
           end
           error = measured - reference;
           if ((error >= 10'sd31) || (error <= -10'sd31)) begin
-            magnitude[16*(2*reader + bit_index) + pattern] <= 5'd31;
+            term[reader] = 4'd15;
           end else if (error < 0) begin
-            magnitude[16*(2*reader + bit_index) + pattern] <= 5'(-error);
+            term[reader] = 4'((-error) >>> 1);
           end else begin
-            magnitude[16*(2*reader + bit_index) + pattern] <= 5'(error);
+            term[reader] = 4'(error >>> 1);
           end
         end
-      end
-    end
-  end
-
-  // STAGE 2: SQUARES OF BOTH READERS AND THE PRIOR TERM
-  // A pair sum above 1023 is held at 1023, which still clips the branch
-  // metric.
-  logic [9:0] pair [32];
-  logic [6:0] prior_term [4];
-
-  always_ff @(posedge clk) begin
-    for (int bit_index = 0; bit_index < 2; bit_index++) begin
-      for (int pattern = 0; pattern < 16; pattern++) begin
-        logic [10:0] sum;
-        sum = 11'(magnitude[16*bit_index + pattern] * magnitude[16*bit_index + pattern])
-            + 11'(magnitude[16*(2 + bit_index) + pattern] * magnitude[16*(2 + bit_index) + pattern]);
-        pair[16*bit_index + pattern] <= sum[10] ? 10'd1023 : sum[9:0];
+        pair[16*bit_index + pattern] <= 5'(term[0]) + 5'(term[1]);
       end
     end
   end
@@ -88,19 +85,18 @@ module branch_metric #(
 
   // STAGE 3: BRANCH METRICS
   // Branch (s, t) leaves state s with new bits u0 = t[0] and u1 = t[1]. The
-  // prior term is added before the shift as 16 times its value. The clip at
-  // 42 keeps the candidates of one compare within 3 x 42 = 126 of each
-  // other, which 8-bit modulo compares need.
-  localparam logic [7:0] BRANCH_MAX = 8'd42;
+  // clip at 42 keeps the candidates of one compare within 3 x 42 = 126 of
+  // each other, which 8-bit modulo compares need.
+  localparam logic [6:0] BRANCH_MAX = 7'd42;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       for (int t = 0; t < 4; t++) begin
-        logic [11:0] total;
-        total = 12'(pair[8*t[0] + s])
-              + 12'(pair[16 + 8*t[1] + 4*t[0] + s/2])
-              + {1'b0, prior_term[t], 4'd0};
-        branch_metrics[6*(4*s + t) +: 6] <= (total[11:4] > BRANCH_MAX) ? BRANCH_MAX[5:0] : total[9:4];
+        logic [6:0] total;
+        total = 7'(pair[8*t[0] + s])
+              + 7'(pair[16 + 8*t[1] + 4*t[0] + s/2])
+              + prior_term[t];
+        branch_metrics[6*(4*s + t) +: 6] <= (total > BRANCH_MAX) ? BRANCH_MAX[5:0] : total[5:0];
       end
     end
   end
