@@ -65,6 +65,7 @@
   "bench": {
     "top": "lawu_jdd_tb",
     "files": [
+      "tb/lawu_jdd_bench.sv",
       "tb/lawu_jdd_tb.sv"
     ],
     "inc": [],
@@ -72,8 +73,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=overrun",
+      "+test=gaps",
+      "+test=cut",
+      "+test=targets",
+      "+test=idle",
+      "+test=saturate",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",
