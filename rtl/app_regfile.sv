@@ -96,6 +96,18 @@ module app_regfile
 
   assign free = ~valid | ~dirty;
 
+  function automatic logic exactly_one(input logic [ENTRIES-1:0] bits);
+    logic seen;
+    logic again;
+    seen = 1'b0;
+    again = 1'b0;
+    for (int b = 0; b < ENTRIES; b++) begin
+      again = again | (seen & bits[b]);
+      seen = seen | bits[b];
+    end
+    return seen & !again;
+  endfunction
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = 0; j < ENTRIES; j++) begin
@@ -109,7 +121,7 @@ module app_regfile
         ahead[e][j] = (j != e) && free[j] && precedes[j][e];
       end
       first_choice[e] = free[e] && (ahead[e] == '0);
-      second_choice[e] = free[e] && $onehot(ahead[e]);
+      second_choice[e] = free[e] && exactly_one(ahead[e]);
     end
   end
 
@@ -166,7 +178,7 @@ module app_regfile
         bank_ahead[e][j] = (j != e) && bank_oldest[j] && older[j][e];
       end
       r1_select[e] = bank_oldest[e] && (bank_ahead[e] == '0);
-      r2_drain_select[e] = r2_drain_enable && bank_oldest[e] && $onehot(bank_ahead[e]);
+      r2_drain_select[e] = r2_drain_enable && bank_oldest[e] && exactly_one(bank_ahead[e]);
     end
   end
 
@@ -298,31 +310,33 @@ module app_regfile
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst)
+  // Checks stay off until rst is known, because the reset synchronizer holds X
+  // until its first edges.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     w0_miss |-> |allocate_w0)
     else $error("app_regfile: overflow on W0, tag %h", w0_tag);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     w1_miss |-> |allocate_w1)
     else $error("app_regfile: overflow on W1, tag %h", w1_tag);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     invalidate_valid |-> !(|(invalidate_hit & dirty)))
     else $error("app_regfile: ring slot %0d invalidated with a dirty entry", invalidate_ring);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(w0_valid && w1_valid && (w0_tag == w1_tag)))
     else $error("app_regfile: W0 and W1 write tag %h in the same cycle", w0_tag);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(match_w0) && $onehot0(match_w1) && $onehot0(match_r0) && $onehot0(match_r2))
     else $error("app_regfile: two entries hold the same tag");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     r1_accept |-> r1_valid)
     else $error("app_regfile: R1 drain accepted with nothing to drain");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     r2_drain_accept |-> r2_drain_valid)
     else $error("app_regfile: R2 drain accepted with nothing to drain");
 

@@ -265,11 +265,13 @@ module ingest (
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) !(buffer_load && buffer_valid && !write_issue))
+  // Checks stay off until rst is known, because the reset synchronizer holds X
+  // until its first edges.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_load && buffer_valid && !write_issue))
     else $error("ingest: sample word overwritten before its write");
-  assert property (@(posedge clk) disable iff (rst) !(first_sample_read && cycle_phase != FIRST_PHASE))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(first_sample_read && cycle_phase != FIRST_PHASE))
     else $error("ingest: first-pass sample request outside its phase");
-  assert property (@(posedge clk) disable iff (rst) !(turbo_sample_read && cycle_phase != TURBO_PHASE))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(turbo_sample_read && cycle_phase != TURBO_PHASE))
     else $error("ingest: turbo sample request outside its phase");
 
 endmodule

@@ -454,14 +454,16 @@ module output_stage (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst)
+  // Checks stay off until rst is known, because the reset synchronizer holds X
+  // until its first edges.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    head_live == queue_live[queue_head] && (!head_live || head_damaged == queue_damaged[queue_head]))
     else $error("output_stage: head flags differ from the queue");
-  assert property (@(posedge clk) disable iff (rst) $onehot0(damage_new))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(damage_new))
     else $error("output_stage: one overwrite damaged two positions");
-  assert property (@(posedge clk) disable iff (rst) !(read_issue && zero_issue))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_issue && zero_issue))
     else $error("output_stage: read granted for a damaged position");
-  assert property (@(posedge clk) disable iff (rst) !(pipe_valid[1] && buffer_valid[buffer_write_pointer]))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pipe_valid[1] && buffer_valid[buffer_write_pointer]))
     else $error("output_stage: CB buffer overrun");
 
 endmodule
