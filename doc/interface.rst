@@ -125,8 +125,8 @@ any length, zero included.
   discard flag, and starts the new sector with that pair.
 * A position left partial by 256 cycles of ``smp_valid`` low is discarded and
   flagged.
-* Pairs that arrive with no sector started (no ``smp_sof`` since reset) are
-  ignored.
+* After ``rst_n`` rises, the first pair of a sector may arrive at the third
+  ``clk`` edge. The first pair after a reset must carry ``smp_sof``.
 
 Output streams
 ==============
