@@ -41,10 +41,16 @@ set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
 # BUILD
-synthesize -effort high
+# The stages only guide the equivalence proof and leave the netlist as it is. Old ones are removed first,
+# since a stale stage would mislead the search.
+file delete -force $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_results
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_estimate > $out_dir/estimate.txt
 write_netlist -flat -paths $out_dir/$design_top.v
+
+# EQUIVALENCE REFERENCE
+write_reference -findings $out_dir/reference.txt $out_dir/reference.v

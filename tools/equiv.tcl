@@ -1,0 +1,37 @@
+lassign $argv run_dir job_name reference netlist stages clocks threads budget
+source flow/settings.tcl
+
+# Paths in the job are relative to the folder that the check runs in.
+proc quoted {items} {
+  return "\[[join [lmap item $items {string cat ' $item '}] {, }]\]"
+}
+set job_dir [file dirname $job_name]
+file mkdir $run_dir/$job_dir
+set job [open $run_dir/$job_name w]
+
+# DESIGNS
+puts $job "input_paths:"
+puts $job "  - [quoted [list $reference $reference.boxes]]"
+puts $job "  - [quoted [list $netlist $reference.boxes]]"
+puts $job "verilog_design1_top: $design_top"
+puts $job "verilog_design2_top: $design_top"
+puts $job "liberty_files: [quoted $lib_files]"
+puts $job "coarse_cells: true"
+
+# CLAIM
+puts $job "mode: replace"
+puts $job "clock: [quoted $clocks]"
+# Reads past the end of a table (SV-276) are x in the reference and any value in the netlist, so an x of
+# the reference has to count as a free choice. Without it the search ends with no answer.
+puts $job "golden_x: dont_care"
+# The pulse rule gives no answer on a design with two clocks. Glitches and crossings are left to sign-off.
+puts $job "control_rule: off"
+
+# SEARCH
+puts $job "hints: [quoted [list $stages]]"
+puts $job "threads: $threads"
+puts $job "budget_wall_s: $budget"
+puts $job "report_json: $job_dir/report.json"
+puts $job "log_file: $job_dir/eqcheck.log"
+
+close $job
