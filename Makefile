@@ -11,6 +11,7 @@ SDC ?= constraints/func.sdc
 SIGNOFF_CONFIG ?= signoff/lawu_jdd.toml
 TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])" 2>/dev/null)
 RTL_FILES := $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(d['files'] + [i + '/*' for i in d.get('inc') or []]))" 2>/dev/null)
+CLOCKS := $(shell $(PYTHON) -c "import json; print(' '.join(c['port'] for c in json.load(open('$(DESIGN_JSON)'))['clocks']))" 2>/dev/null)
 SETTINGS := flow/settings.tcl
 
 export FLOW_BUILD := $(BUILD)
@@ -24,6 +25,7 @@ PLACED := $(BUILD)/place/$(TOP).odb
 STITCHED := $(BUILD)/stitch/$(TOP).odb
 
 .PHONY: flow synth floorplan pdn scan place stitch early check-floorplan check-floorplan-bad check-chains FORCE
+.PHONY: ci equiv equiv-bad vectors model-report test-model bench
 flow: place
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -95,5 +97,45 @@ check-floorplan-bad: $(PLACED)
 	$(PYTHON) scripts/check_floorplan.py --move-pin smp_valid north $(PLACED:.odb=.def) $(BUILD)/place/moved_pin.def
 	! $(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --pins flow/pins.csv \
 	  --floorplan $(FLOORPLAN:.odb=.def) --placed $(BUILD)/place/moved_pin.def
+
+# Proves the netlist of synthesis, before scan, equal to the RTL. Only a proof passes.
+equiv: $(NETLIST)
+	$(call equivalence,$(BUILD),equiv/job.yaml,synth/$(TOP).v,$(CLOCKS))
+
+# The proof must fail on a netlist that differs from the RTL. A copy of the netlist gets its first AND2
+# turned into an OR2, and this target passes only if the check finds the difference.
+equiv-bad: $(NETLIST)
+	mkdir -p $(BUILD)/equiv/bad
+	sed '0,/^  AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /' $(NETLIST) > $(BUILD)/equiv/bad/$(TOP).v
+	! cmp -s $(NETLIST) $(BUILD)/equiv/bad/$(TOP).v
+	$(call equivalence_differs,$(BUILD),equiv/bad/job.yaml,equiv/bad/$(TOP).v,$(CLOCKS))
+
+# MODEL AND BENCH
+vectors:
+	$(PYTHON) -m model.gen_vectors
+
+model-report:
+	$(PYTHON) -m model.rf_study
+
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench --out build/signoff/bench
+
+# CONTINUOUS INTEGRATION
+# Each step runs in its own make, in this order, and the first failure ends the run.
+CI_STEPS := test-model bench flow equiv early check-floorplan check-floorplan-bad
+
+ci:
+	@start=$$SECONDS; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then \
+	    echo "CI FAIL at $$step after $$((SECONDS - start)) s"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "CI PASS: $(CI_STEPS) in $$((SECONDS - start)) s"
 
 FORCE:
