@@ -25,7 +25,7 @@ PLACED := $(BUILD)/place/$(TOP).odb
 STITCHED := $(BUILD)/stitch/$(TOP).odb
 
 .PHONY: flow synth floorplan pdn scan place stitch early check-floorplan check-floorplan-bad check-chains FORCE
-.PHONY: ci equiv equiv-bad vectors model-report test-model bench
+.PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12
 flow: place
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -139,3 +139,23 @@ ci:
 	echo "CI PASS: $(CI_STEPS) in $$((SECONDS - start)) s"
 
 FORCE:
+
+# REGISTER-FILE DEPTH
+# The signed-off bench runs the design at its default depth. This bench runs the deepest register file that
+# the specification allows, which sign-off cannot do because its benches may not override parameters. The
+# kit's fakeram models OR a write into the old word, so run-time copies are corrected to replace it.
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+DEPTH_BENCH := build/bench_depth12
+bench-depth12:
+	mkdir -p $(DEPTH_BENCH)/models
+	for macro in fakeram_256x64 fakeram_256x128; do \
+	  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(KIT_VERILOG)/$$macro.v > $(DEPTH_BENCH)/models/$$macro.v; \
+	  ! grep -q '| (mem' $(DEPTH_BENCH)/models/$$macro.v; \
+	done
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lawu_jdd_rf12_tb -Mdir $(DEPTH_BENCH)/obj -j 4 \
+	  $(RTL_FILES) models/*.sv $(DEPTH_BENCH)/models/*.v $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/lawu_jdd_bench.sv tb/lawu_jdd_rf12_tb.sv > $(DEPTH_BENCH)/build.log 2>&1
+	$(DEPTH_BENCH)/obj/Vlawu_jdd_rf12_tb +period_ns=1.0 | tee $(DEPTH_BENCH)/run.log | tail -n 3
+	grep -qx 'BENCH PASS' $(DEPTH_BENCH)/run.log
+	! grep -q 'BENCH FAIL' $(DEPTH_BENCH)/run.log

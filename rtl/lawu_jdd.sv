@@ -1,6 +1,6 @@
 // Two-reader joint detector and windowed layered LDPC decoder.
 module lawu_jdd #(
-  parameter int APP_RF_DEPTH = 8
+  parameter int APP_RF_DEPTH = 6
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,

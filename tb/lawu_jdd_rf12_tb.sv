@@ -1,4 +1,4 @@
-module lawu_jdd_rf6_tb;
+module lawu_jdd_rf12_tb;
 
   logic clk;
   logic rst_n;
@@ -43,7 +43,7 @@ module lawu_jdd_rf6_tb;
   logic [15:0] scan_out;
 
   lawu_jdd #(
-    .APP_RF_DEPTH (6)
+    .APP_RF_DEPTH (12)
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
