@@ -121,11 +121,11 @@ test-model:
 	$(PYTHON) -m pytest -q tests/model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff/bench
 
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make, in this order, and the first failure ends the run.
-CI_STEPS := test-model bench flow equiv early check-floorplan check-floorplan-bad
+CI_STEPS := test-model bench bench-depth12 flow equiv early check-floorplan check-floorplan-bad
 
 ci:
 	@start=$$SECONDS; \
