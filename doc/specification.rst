@@ -349,11 +349,20 @@ only in which layers are skipped and which edges are absent.
    layer ``l`` (0 to 9), read of edge k   ``24*l + k``
    write-back of edge k                   ``24*l + 31 + k``, readable one cycle later
    merges of ``P-4``                      0 to 47
-   snapshot of ``P-2``                    0 to 47
+   snapshot of ``P-2``                    246 of the slot before, to 47
    first-pass writes of ``P-1``           done by 160
    turbo update of ``P-2``                done by 256 + 224
    output reads of ``P-6``                from 79, lowest bank priority
    =====================================  =======================================
+
+The snapshot starts before its slot because the scheduler can reach every CB
+of ``P-2`` once the last write-back of the slot before has landed (cycle 246
+for the even CBs, 254 for the odd ones). Started at cycle 0, it would finish as
+late as cycle 64 in slots that follow a drain-heavy one.
+
+Bank ports go, in each cycle, to the layer read, then the W0 and W1
+write-throughs, the drains, first-pass writes, turbo update writes, prior
+reads, merge reads, the snapshot and, last, the output reads.
 
 With the CB order of the base matrix every layer reads a CB that the previous
 layer writes back exactly in the cycle after the write-back, or later. No
@@ -489,9 +498,76 @@ output is gated by its own domain's synchronised reset, which is the signal
 that resets the logic behind it. The register and crossing behaviour of each
 reset is in the interface note.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as tall as it is wide. It is sized so
+that the synthesised standard cells and the macros fill 52% of the core.
+
+.. table:: Outline, from run r03
+
+   ==============================  ==================
+   item                            value
+   ==============================  ==================
+   standard-cell area (synthesis)  16,466 um2
+   macro area (ten macros)         10,906 um2
+   core area at 52%                52,640 um2
+   core                            181.4 x 290.3 um
+   die, with a 2.16 um margin      185.7 x 294.6 um
+   ==============================  ==================
+
+The macros are placed from the data flow:
+
+* The four APP banks stand in a column on the east edge, flush with the core,
+  with their pins facing west. Each CB bus of 224 bits runs only between the
+  banks, the register file and the lanes, so those three sit side by side.
+* The register file's region lies against the banks' pin edge, 8 um away so
+  that the banks' hold buffers have room, over the height of the bank column.
+  The lanes' region abuts it on the west and runs the full core height.
+* The check memory stands west of the lane band, mirrored so that its pins
+  face east into it. The extrinsic memory stands below it in the same column,
+  between the detectors that write and read it.
+* The west band holds both detectors with their forward-metric macros and the
+  two ingest macros, 4 um in from the west edge so that the sample pins reach
+  their logic. Only two LLRs a cycle from each detector, two priors a cycle
+  and the output beats cross from this band to the lanes.
+
+Each region's width follows its unit's synthesised cell area at a density of
+50%. Every macro keeps a 2 um halo and 8 um free of other macros beside its pin
+edge.
+
+Power
+~~~~~
+
+M1 and M2 carry the rails. M5 (0.12 um every 5.4 um) and M6 (0.288 um every
+5.4 um) straps run over the core and cross the SRAMs' M4 supply pins. M7
+(0.544 um every 10.8 um), M8 and M9 (1.6 um every 21.6 um) form a mesh whose M8
+and M9 straps are the block's supply pins. The via arrays between M6 and M9
+use widened cut pitches so that they keep the cut spacing.
+
+Clocking
+~~~~~~~~
+
+``clk`` and ``s_axi_aclk`` enter on the north edge. Their trees are to be
+built on M4 to M7, with the SRAM clock pins on the register tree of ``clk``
+rather than on a tree of their own, so that the macros are clocked with the
+flops that feed them.
+
 Size
 ----
 
-The plan estimated about 56,000 logic cells and 58,000 placed. The register
-file depth sets the final count, and the first synthesis gives the measured
-figures by unit.
+The plan estimated about 56,000 logic cells and 58,000 placed, against a
+mission of about 50,000 placed cells. The first synthesis (run r01) gave
+121,494 cells, of which the two detectors were 63,000. The branch metric was
+then changed to 4-bit absolute errors (run r02), and the register-file depth
+was set to 6, the smallest allowed, because the model's study shows that
+depth changes no bubble and the design is above 50,000 at any depth.
+
+The corrected planned size, from run r03, is 103,760 synthesised cells and
+113,844 placed cells, taps aside. By unit: detectors 22,359 and 25,187, lanes
+25,768, scheduler 14,960, register file 3,188, output stage 3,005, APP bank
+write-data multiplexers 2,884, top-level operand multiplexers 4,133, and the
+rest 2,276. ASAP7's scan flops have an inverting output only, and registers
+keep their polarity for the equivalence proof, so 28,865 of the placed cells
+(a quarter) are inverters, most of them behind flops. No unit is padded or cut
+to meet the mission's figure.

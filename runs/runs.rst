@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty; clocks are ideal
+until a clock tree is built. Overflow and DRC count are for routed runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - before the first RTL commit
+     - synthesis
+     - -209 (estimate)
+     - -84.2
+     -
+     -
+     -
+     - 19,075 cells, 121,494 cells
+     - r01_first_synthesis.rst
+   * - r02
+     - ``cc27a99``
+     - unit synthesis and model
+     -
+     -
+     -
+     -
+     -
+     - branch metric 3,386 cells
+     - r02_branch_metric.rst
+   * - r03
+     - ``c2815d4``
+     - placement
+     - +38.9 (-86.6 before repair)
+     - 0 (-1.81 before repair)
+     - -35.5
+     -
+     -
+     - 30,515 placed, core 52,647
+     - r03_placement.rst
