@@ -25,7 +25,7 @@ PLACED := $(BUILD)/place/$(TOP).odb
 STITCHED := $(BUILD)/stitch/$(TOP).odb
 
 .PHONY: flow synth floorplan pdn scan place stitch early check-floorplan check-floorplan-bad check-chains FORCE
-.PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12
+.PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12 picture
 flow: place
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -159,3 +159,9 @@ bench-depth12:
 	$(DEPTH_BENCH)/obj/Vlawu_jdd_rf12_tb +period_ns=1.0 | tee $(DEPTH_BENCH)/run.log | tail -n 3
 	grep -qx 'BENCH PASS' $(DEPTH_BENCH)/run.log
 	! grep -q 'BENCH FAIL' $(DEPTH_BENCH)/run.log
+
+# PICTURE
+# doc/images/placed.png is drawn from the placed DEF by this target.
+MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
+picture: $(PLACED)
+	$(PYTHON) scripts/layout_picture.py $(PLACED:.odb=.def) doc/images/placed.png --lef $(MACRO_LEFS) --pixels-per-um 2.5
