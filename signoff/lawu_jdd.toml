@@ -40,3 +40,30 @@ scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronised in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_req", "u_regs_core.config_ack", "u_regs_core.status_req", "u_regs.status_ack"]
+reason = "four-phase request and acknowledge of the register crossing, each into a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.q", "u_regs.u_reset_sync.q"]
+modes = ["func"]
+reason = "each domain's synchronised reset, synchronised again into the other domain's half of the crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_data", "u_regs_core.status_data"]
+to = ["u_regs_core.target_taps_0", "u_regs_core.target_taps_1", "u_regs.status_hold"]
+reason = "held data, captured only after the request has passed its synchroniser"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, both with bit 0 clear"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are word aligned, and the protection attributes are ignored"
