@@ -35,15 +35,18 @@ module app_regfile
   input  logic [3:0]         bank_free,        // bank ports left after this cycle's write-throughs
   output logic               r1_valid,
   output logic [6:0]         r1_tag,
-  output logic [CB_BITS-1:0] r1_data,
   input  logic               r1_accept,
 
   // R2 drain while R2 is idle
   input  logic               r2_drain_enable,
   output logic               r2_drain_valid,
   output logic [6:0]         r2_drain_tag,
-  output logic [CB_BITS-1:0] r2_drain_data,
   input  logic               r2_drain_accept,
+
+  // drains of R1 and R2 by bank
+  output logic [3:0]         drain_bank,
+  output logic [3:0][6:0]    drain_tag,
+  output logic [3:0][CB_BITS-1:0] drain_data,
 
   // ring slot reuse
   input  logic               invalidate_valid,
@@ -62,6 +65,7 @@ module app_regfile
   // ENTRIES
   wire  [CB_BITS-1:0] data [ENTRIES];
   wire  [6:0]         tag [ENTRIES];
+  wire  [3:0]         bank [ENTRIES];   // one-hot bank of the tag
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] dirty;
 
@@ -108,6 +112,10 @@ module app_regfile
     return seen & !again;
   endfunction
 
+  function automatic logic single(input logic [3:0] bits);
+    return (bits != 4'd0) && ((bits & (bits - 4'd1)) == 4'd0);
+  endfunction
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = 0; j < ENTRIES; j++) begin
@@ -152,8 +160,13 @@ module app_regfile
 
   // DRAIN SELECTION
   // R1 takes the oldest of the oldest dirty entries of each free bank, and R2
-  // the next oldest of them, which lies in another bank.
-  logic [ENTRIES-1:0] drain_ready;
+  // the next oldest of them, which lies in another bank. The oldest dirty
+  // entry of each bank and the age order of these four candidates come from
+  // flops alone, so bank_free only enters the last few gates before the bank
+  // write data.
+  logic [ENTRIES-1:0] waiting;
+  logic [ENTRIES-1:0] same_bank [ENTRIES];
+  logic [ENTRIES-1:0] drain_candidate;
   logic [ENTRIES-1:0] bank_oldest;
   logic [ENTRIES-1:0] bank_ahead [ENTRIES];
   logic [ENTRIES-1:0] r1_select;
@@ -161,16 +174,20 @@ module app_regfile
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      drain_ready[e] = valid[e] && dirty[e] && bank_free[tag[e][1:0]];
+      waiting[e] = valid[e] && dirty[e];
+      for (int j = 0; j < ENTRIES; j++) begin
+        same_bank[e][j] = |(bank[e] & bank[j]);
+      end
     end
 
     for (int e = 0; e < ENTRIES; e++) begin
-      bank_oldest[e] = drain_ready[e];
+      drain_candidate[e] = waiting[e];
       for (int j = 0; j < ENTRIES; j++) begin
-        if (j != e && drain_ready[j] && (tag[j][1:0] == tag[e][1:0]) && older[j][e]) begin
-          bank_oldest[e] = 1'b0;
+        if (j != e && waiting[j] && same_bank[e][j] && older[j][e]) begin
+          drain_candidate[e] = 1'b0;
         end
       end
+      bank_oldest[e] = drain_candidate[e] && |(bank[e] & bank_free);
     end
 
     for (int e = 0; e < ENTRIES; e++) begin
@@ -185,23 +202,64 @@ module app_regfile
   assign r1_valid = |r1_select;
   assign r2_drain_valid = |r2_drain_select;
 
-  // READ PORTS
-  // R2 has a single read mux, which serves the drain while r2_drain_enable is high.
-  logic [ENTRIES-1:0] r2_select;
-
-  assign r2_select = r2_drain_enable ? r2_drain_select : match_r2;
+  // DRAINS BY BANK
+  logic [3:0][ENTRIES-1:0] bank_candidate;
+  logic [3:0]              candidate_valid;
+  logic [3:0][3:0]         candidate_older;     // [b][c]: the candidate of bank b is older than that of c
+  logic [3:0][3:0]         candidate_ahead;
 
   always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        bank_candidate[b][e] = drain_candidate[e] && bank[e][b];
+      end
+      candidate_valid[b] = |bank_candidate[b];
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 4; c++) begin
+        candidate_older[b][c] = 1'b0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          for (int j = 0; j < ENTRIES; j++) begin
+            if (bank_candidate[b][e] && bank_candidate[c][j] && older[e][j]) begin
+              candidate_older[b][c] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 4; c++) begin
+        candidate_ahead[b][c] = (c != b) && bank_free[c] && candidate_valid[c] && candidate_older[c][b];
+      end
+      drain_bank[b] = bank_free[b] && candidate_valid[b]
+                      && ((candidate_ahead[b] == 4'd0) || (r2_drain_enable && single(candidate_ahead[b])));
+    end
+  end
+
+  always_comb begin
+    drain_tag = '0;
+    drain_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        drain_tag[b] = drain_tag[b] | (bank_candidate[b][e] ? tag[e] : '0);
+        drain_data[b] = drain_data[b] | (bank_candidate[b][e] ? data[e] : '0);
+      end
+    end
+  end
+
+  // READ PORTS
+  // R2 serves lookups only. Its drains write from the bank candidates above.
+  always_comb begin
     r0_data = '0;
-    r1_data = '0;
     r2_data = '0;
     r1_tag = '0;
     r2_drain_tag = '0;
     r2_dirty = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       r0_data = r0_data | (match_r0[e] ? data[e] : '0);
-      r1_data = r1_data | (r1_select[e] ? data[e] : '0);
-      r2_data = r2_data | (r2_select[e] ? data[e] : '0);
+      r2_data = r2_data | (match_r2[e] ? data[e] : '0);
       r1_tag = r1_tag | (r1_select[e] ? tag[e] : '0);
       r2_drain_tag = r2_drain_tag | (r2_drain_select[e] ? tag[e] : '0);
       r2_dirty = r2_dirty | (match_r2[e] && dirty[e]);
@@ -210,7 +268,6 @@ module app_regfile
 
   assign r0_hit = |match_r0;
   assign r2_hit = |match_r2;
-  assign r2_drain_data = r2_data;
 
   // ENTRY STORAGE
   // The data source is chosen by its own gate per entry, so that the wide
@@ -230,14 +287,17 @@ module app_regfile
 
     logic [CB_BITS-1:0] entry_data;
     logic [6:0]         entry_tag;
+    logic [3:0]         entry_bank;
 
     always_ff @(posedge entry_clk[e]) begin
       entry_data <= take_w1[e] ? w1_data : w0_data;
       entry_tag <= take_w1[e] ? w1_tag : w0_tag;
+      entry_bank <= 4'b0001 << (take_w1[e] ? w1_tag[1:0] : w0_tag[1:0]);
     end
 
     assign data[e] = entry_data;
     assign tag[e] = entry_tag;
+    assign bank[e] = entry_bank;
   end
 
   // ENTRY STATE

@@ -27,12 +27,13 @@ module bank_arbiter (
   output logic [3:0]           bank_free,
   input  logic                 r1_valid,
   input  logic [6:0]           r1_tag,
-  input  logic [223:0]         r1_data,
   output logic                 r1_accept,
   input  logic                 r2_drain_valid,
   input  logic [6:0]           r2_drain_tag,
-  input  logic [223:0]         r2_drain_data,
   output logic                 r2_drain_accept,
+  input  logic [3:0]           drain_bank,                 // banks that R1 or R2 drains into
+  input  logic [3:0][6:0]      drain_tag,
+  input  logic [3:0][223:0]    drain_data,
 
   // REQUESTS FOR THE NEXT CYCLE
   input  logic                 first_request,
@@ -154,19 +155,33 @@ module bank_arbiter (
   assign address[UPDATE_WRITE] = {1'b1, update_write_tag[6:4], update_write_tag[3:2]};
 
   // ALLOCATION
+  // Each bank keeps its owner one-hot, together with its own copy of the
+  // free and write flags, so the port selects leave flops with no decode.
   logic [3:0][REQUESTERS-1:0] source;         // one-hot owner of each bank
   logic [3:0][5:0]            aux_address;
   logic [REQUESTERS-1:0]      access;
+  logic [3:0]                 bank_taken;
+  logic [3:0]                 bank_writer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       source <= '0;
       access <= '0;
+      bank_taken <= '0;
+      bank_writer <= '0;
     end else begin
       access <= grant;
       for (int b = 0; b < 4; b++) begin
+        bank_taken[b] <= 1'b0;
+        bank_writer[b] <= 1'b0;
         for (int i = 0; i < REQUESTERS; i++) begin
           source[b][i] <= grant[i] && (bank[i] == 2'(b));
+          if (grant[i] && (bank[i] == 2'(b))) begin
+            bank_taken[b] <= 1'b1;
+            if ((i == W0) || (i == W1) || (i == FIRST) || (i == SNAPSHOT_WRITE) || (i == UPDATE_WRITE)) begin
+              bank_writer[b] <= 1'b1;
+            end
+          end
         end
       end
     end
@@ -192,49 +207,29 @@ module bank_arbiter (
   // DRAINS
   // The register file picks its drains among the banks left over, so its
   // choice starts from flops.
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_free[b] = source[b] == '0;
-    end
-  end
-
+  assign bank_free = ~bank_taken;
   assign r1_accept = r1_valid;
   assign r2_drain_accept = r2_drain_valid;
 
   // BANK PORTS
+  // At most one owner or one drain drives a bank, so the ports are plain
+  // AND-OR selects. The auxiliary address is zero unless an auxiliary
+  // requester owns the bank.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_enable[b] = 1'b1;
-      bank_write[b] = 1'b1;
-      bank_address[b] = aux_address[b];
-      bank_write_data[b] = '0;
-      if (source[b][LAYER]) begin
-        bank_write[b] = 1'b0;
-        bank_address[b] = {1'b0, layer_tag[6:4], layer_tag[3:2]};
-      end else if (source[b][W0]) begin
-        bank_address[b] = {1'b0, w0_tag[6:4], w0_tag[3:2]};
-        bank_write_data[b] = w0_data;
-      end else if (source[b][W1]) begin
-        bank_address[b] = {1'b0, w1_tag[6:4], w1_tag[3:2]};
-        bank_write_data[b] = w1_data;
-      end else if (source[b][FIRST]) begin
-        bank_write_data[b] = first_data;
-      end else if (source[b][SNAPSHOT_WRITE]) begin
-        bank_write_data[b] = snapshot_write_data;
-      end else if (source[b][UPDATE_WRITE]) begin
-        bank_write_data[b] = update_write_data;
-      end else if (source[b] != '0) begin
-        bank_write[b] = 1'b0;
-      end else if (r1_valid && (r1_tag[1:0] == 2'(b))) begin
-        bank_address[b] = {1'b0, r1_tag[6:4], r1_tag[3:2]};
-        bank_write_data[b] = r1_data;
-      end else if (r2_drain_valid && (r2_drain_tag[1:0] == 2'(b))) begin
-        bank_address[b] = {1'b0, r2_drain_tag[6:4], r2_drain_tag[3:2]};
-        bank_write_data[b] = r2_drain_data;
-      end else begin
-        bank_enable[b] = 1'b0;
-        bank_write[b] = 1'b0;
-      end
+      bank_enable[b] = bank_taken[b] || drain_bank[b];
+      bank_write[b] = bank_writer[b] || drain_bank[b];
+      bank_address[b] = aux_address[b]
+                        | (source[b][LAYER] ? {1'b0, layer_tag[6:4], layer_tag[3:2]} : 6'd0)
+                        | (source[b][W0] ? {1'b0, w0_tag[6:4], w0_tag[3:2]} : 6'd0)
+                        | (source[b][W1] ? {1'b0, w1_tag[6:4], w1_tag[3:2]} : 6'd0)
+                        | (drain_bank[b] ? {1'b0, drain_tag[b][6:4], drain_tag[b][3:2]} : 6'd0);
+      bank_write_data[b] = (source[b][W0] ? w0_data : '0)
+                           | (source[b][W1] ? w1_data : '0)
+                           | (source[b][FIRST] ? first_data : '0)
+                           | (source[b][SNAPSHOT_WRITE] ? snapshot_write_data : '0)
+                           | (source[b][UPDATE_WRITE] ? update_write_data : '0)
+                           | (drain_bank[b] ? drain_data[b] : '0);
     end
   end
 
@@ -247,6 +242,10 @@ module bank_arbiter (
         else $error("bank_arbiter: R2 drain into bank %0d, which is taken", r2_drain_tag[1:0]);
       assert (!(r1_valid && r2_drain_valid && (r1_tag[1:0] == r2_drain_tag[1:0])))
         else $error("bank_arbiter: both drains into bank %0d", r1_tag[1:0]);
+      for (int b = 0; b < 4; b++) begin
+        assert ($onehot0(source[b]) && (bank_taken[b] == (source[b] != '0)))
+          else $error("bank_arbiter: bank %0d has owners %b", b, source[b]);
+      end
     end
   end
 

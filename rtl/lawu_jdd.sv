@@ -322,13 +322,14 @@ module lawu_jdd #(
   logic [3:0]         dirty_count;
   logic               r1_valid;
   logic [6:0]         r1_tag;
-  logic [CB_BITS-1:0] r1_data;
   logic               r1_accept;
   logic               r2_drain_enable;
   logic               r2_drain_valid;
   logic [6:0]         r2_drain_tag;
-  logic [CB_BITS-1:0] r2_drain_data;
   logic               r2_drain_accept;
+  logic [3:0]         drain_bank;
+  logic [3:0][6:0]    drain_tag;
+  logic [3:0][CB_BITS-1:0] drain_data;
   logic               invalidate_valid;
   logic [2:0]         invalidate_ring;
 
@@ -356,13 +357,14 @@ module lawu_jdd #(
     .bank_free       (bank_free),
     .r1_valid        (r1_valid),
     .r1_tag          (r1_tag),
-    .r1_data         (r1_data),
     .r1_accept       (r1_accept),
     .r2_drain_enable (r2_drain_enable),
     .r2_drain_valid  (r2_drain_valid),
     .r2_drain_tag    (r2_drain_tag),
-    .r2_drain_data   (r2_drain_data),
     .r2_drain_accept (r2_drain_accept),
+    .drain_bank      (drain_bank),
+    .drain_tag       (drain_tag),
+    .drain_data      (drain_data),
     .invalidate_valid(invalidate_valid),
     .invalidate_ring (invalidate_ring),
     .occupancy       (),
@@ -569,13 +571,14 @@ module lawu_jdd #(
     .dirty_count         (dirty_count),
     .r1_valid            (r1_valid),
     .r1_tag              (r1_tag),
-    .r1_data             (r1_data),
     .r1_accept           (r1_accept),
     .r2_drain_enable     (r2_drain_enable),
     .r2_drain_valid      (r2_drain_valid),
     .r2_drain_tag        (r2_drain_tag),
-    .r2_drain_data       (r2_drain_data),
     .r2_drain_accept     (r2_drain_accept),
+    .drain_bank          (drain_bank),
+    .drain_tag           (drain_tag),
+    .drain_data          (drain_data),
     .invalidate_valid    (invalidate_valid),
     .invalidate_ring     (invalidate_ring),
     .out_read_request    (out_read_request),

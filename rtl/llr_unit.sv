@@ -70,35 +70,44 @@ module llr_unit #(
     return (a < b) ? a : b;
   endfunction
 
-  // STAGE 1: BRANCH SUMS AND THE FIRST MINIMUM
+  // STAGE 1: BRANCH SUMS
   // Branch (s, t) ends in state 2*t + s[2]. Group t holds the eight
-  // branches with u0 = t[0] and u1 = t[1], taken here in pairs of states.
+  // branches with u0 = t[0] and u1 = t[1].
   function automatic logic signed [9:0] branch_sum(input int s, input int t);
     return 10'(alpha[s]) + 10'(beta[2*t + s/4]) + 10'(signed'({1'b0, gamma[4*s + t]}));
   endfunction
 
-  logic signed [9:0] pair_minimum [16];
+  logic signed [9:0] sum [32];                  // branch (s, t) at 8*t + s
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      for (int pair = 0; pair < 4; pair++) begin
-        pair_minimum[4*t + pair] <= lesser(branch_sum(2*pair, t), branch_sum(2*pair + 1, t));
+      for (int s = 0; s < 8; s++) begin
+        sum[8*t + s] <= branch_sum(s, t);
       end
     end
   end
 
-  // STAGE 2: MINIMUM PER GROUP
-  logic signed [9:0] group_minimum [4];
+  // STAGE 2: MINIMUM OF FOUR STATES
+  logic signed [9:0] quad_minimum [8];
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      group_minimum[t] <= lesser(lesser(pair_minimum[4*t], pair_minimum[4*t + 1]),
-                                 lesser(pair_minimum[4*t + 2], pair_minimum[4*t + 3]));
+      for (int half = 0; half < 2; half++) begin
+        quad_minimum[2*t + half] <= lesser(lesser(sum[8*t + 4*half], sum[8*t + 4*half + 1]),
+                                           lesser(sum[8*t + 4*half + 2], sum[8*t + 4*half + 3]));
+      end
     end
   end
 
-  // STAGE 3: MINIMUM PER BIT VALUE
+  // STAGE 3: MINIMUM PER GROUP AND PER BIT VALUE
+  logic signed [9:0] group_minimum [4];
   logic signed [9:0] bit_minimum [4];
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      group_minimum[t] = lesser(quad_minimum[2*t], quad_minimum[2*t + 1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     bit_minimum[0] <= lesser(group_minimum[0], group_minimum[2]);
