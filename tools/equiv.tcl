@@ -1,4 +1,4 @@
-lassign $argv run_dir job_name reference netlist stages clocks threads budget
+lassign $argv run_dir job_name reference netlist stages clocks threads budget held
 source flow/settings.tcl
 
 # Paths in the job are relative to the folder that the check runs in.
@@ -25,6 +25,11 @@ puts $job "clock: [quoted $clocks]"
 puts $job "golden_x: free"
 # The pulse rule gives no answer on a design with two clocks. Glitches and crossings are left to sign-off.
 puts $job "control_rule: off"
+
+# Scan flops from the layout read scan_en; held at 0 they act as the RTL's plain flops.
+if {[llength $held]} {
+  puts $job "constants: {[join [lmap port $held {string cat $port ": 0"}] {, }]}"
+}
 
 # SEARCH
 puts $job "hints: [quoted [list $stages]]"

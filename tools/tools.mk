@@ -14,11 +14,12 @@ layout = $(LAYPNR) -exit $(1)
 EQCHECK ?= eqcheck
 EQUIV_THREADS ?= 6
 EQUIV_BUDGET ?= 300
-# $(call equivalence,RUN_DIR,JOB,NETLIST,CLOCKS)
+# $(call equivalence,RUN_DIR,JOB,NETLIST,CLOCKS,HELD_INPUTS)
 # The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in the real
 # run folder and reads the reference and stages from synth/ below it. JOB and NETLIST are relative to it.
-equiv_job = tclsh tools/equiv.tcl $(1) $(2) synth/reference.v $(3) synth/stages "$(4)" $(EQUIV_THREADS) $(EQUIV_BUDGET)
-equivalence = $(call equiv_job,$(1),$(2),$(3),$(4)) && cd "$$(realpath $(1))" && $(EQCHECK) --config $(2)
+# HELD_INPUTS lists input ports held at 0 (scan_en, once the layout has swapped in scan flops).
+equiv_job = tclsh tools/equiv.tcl $(1) $(2) synth/reference.v $(3) synth/stages "$(4)" $(EQUIV_THREADS) $(EQUIV_BUDGET) "$(5)"
+equivalence = $(call equiv_job,$(1),$(2),$(3),$(4),$(5)) && cd "$$(realpath $(1))" && $(EQCHECK) --config $(2)
 # Passes only on a difference (exit 1): no answer (2) or a refused input (3 to 5) is a failure too.
 equivalence_differs = $(call equiv_job,$(1),$(2),$(3),$(4)) && cd "$$(realpath $(1))" && \
   { $(EQCHECK) --config $(2) && status=0 || status=$$?; echo "exit $$status"; test $$status -eq 1; }
