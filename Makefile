@@ -98,9 +98,10 @@ check-floorplan-bad: $(PLACED)
 	! $(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --pins flow/pins.csv \
 	  --floorplan $(FLOORPLAN:.odb=.def) --placed $(BUILD)/place/moved_pin.def
 
-# Proves the netlist of synthesis, before scan, equal to the RTL. Only a proof passes.
-equiv: $(NETLIST)
-	$(call equivalence,$(BUILD),equiv/job.yaml,synth/$(TOP).v,$(CLOCKS))
+# Proves the last netlist of the flow, the placed one with its scan flops and repair buffers, equal to the
+# RTL, with scan_en held at 0. Only a proof passes.
+equiv: $(PLACED)
+	$(call equivalence,$(BUILD),equiv/job.yaml,place/$(TOP).v,$(CLOCKS),scan_en)
 
 # The proof must fail on a netlist that differs from the RTL. A copy of the netlist gets its first AND2
 # turned into an OR2, and this target passes only if the check finds the difference.
