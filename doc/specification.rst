@@ -504,16 +504,16 @@ Floorplan
 The outline is a rectangle 1.6 times as tall as it is wide. It is sized so
 that the synthesised standard cells and the macros fill 52% of the core.
 
-.. table:: Outline, from run r03
+.. table:: Outline, from run r04
 
    ==============================  ==================
    item                            value
    ==============================  ==================
-   standard-cell area (synthesis)  16,466 um2
+   standard-cell area (synthesis)  16,929 um2
    macro area (ten macros)         10,906 um2
-   core area at 52%                52,640 um2
-   core                            181.4 x 290.3 um
-   die, with a 2.16 um margin      185.7 x 294.6 um
+   core area at 52%                53,530 um2
+   core                            182.9 x 292.7 um
+   die, with a 2.16 um margin      187.2 x 297.0 um
    ==============================  ==================
 
 The macros are placed from the data flow:
@@ -563,11 +563,11 @@ then changed to 4-bit absolute errors (run r02), and the register-file depth
 was set to 6, the smallest allowed, because the model's study shows that
 depth changes no bubble and the design is above 50,000 at any depth.
 
-The corrected planned size, from run r03, is 103,760 synthesised cells and
-113,844 placed cells, taps aside. By unit: detectors 22,359 and 25,187, lanes
-25,768, scheduler 14,960, register file 3,188, output stage 3,005, APP bank
-write-data multiplexers 2,884, top-level operand multiplexers 4,133, and the
-rest 2,276. ASAP7's scan flops have an inverting output only, and registers
-keep their polarity for the equivalence proof, so 28,865 of the placed cells
+The corrected planned size, from run r04, is 107,452 synthesised cells and
+119,099 placed cells, taps aside. By unit: detectors 22,838 and 25,940, lanes
+25,728, scheduler 15,867, register file 3,275, output stage 3,030, APP bank
+write-data selectors 5,859, top-level operand multiplexers 2,631, and the
+rest 2,284. ASAP7's scan flops have an inverting output only, and registers
+keep their polarity for the equivalence proof, so 31,212 of the placed cells
 (a quarter) are inverters, most of them behind flops. No unit is padded or cut
 to meet the mission's figure.

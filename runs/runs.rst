@@ -48,3 +48,13 @@ until a clock tree is built. Overflow and DRC count are for routed runs.
      -
      - 30,515 placed, core 52,647
      - r03_placement.rst
+   * - r04
+     - ``320d137``
+     - placement
+     - +40.2 (-2.5 before repair)
+     - 0 (-0.006 before repair)
+     - -35.4
+     -
+     -
+     - 31,098 placed, core 53,531
+     - r04_placement_pipelined.rst
