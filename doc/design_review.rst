@@ -164,3 +164,36 @@ test or run that covers it. Bench runs are named as ``+test=NAME``.
      - high
      - Clip at 42 (DR-9).
      - Model's candidate-spread assertion; ``saturate``.
+   * - OWN-5
+     - Every layer has 16 or 8 edges into a position, an even number, so
+       inverting all 512 bits of one position satisfies every check. The
+       decoder cannot see such an error.
+     - low
+     - None. It is a codeword of weight 512, and the detector would have to
+       invert 512 bits in a row, which the targets and the sector-edge
+       metrics make unlikely. The model's tests list it.
+     - Model's code tests (by reasoning only; no bench run).
+   * - OWN-6
+     - The output stage queues 16 leaving positions. A stall of both streams
+       for about 16 slots (4,000 cycles) fills the queue, and the next
+       position is then dropped whole and flagged, against R2-3.
+     - low
+     - None in this revision: the stall is eight times the two slots that the
+       ring allows, and the flag names the first position lost.
+     - Output stage unit bench; not in the top-level bench.
+   * - OWN-7
+     - Both streams stall together and their stalls add, so a bursty ready
+       pattern with lows of 250 cycles on each stream overran the two-slot
+       margin in a bench trial.
+     - medium
+     - None yet. The bench's bursty pattern keeps lows to about 110 cycles,
+       and ``overrun`` checks what happens beyond the margin.
+     - ``backpressure``, ``overrun``.
+   * - OWN-8
+     - The mutant front end writes a part-select write with a variable base
+       as a select that can start below bit 0, which the bench simulator
+       reads wrongly, so the bench failed with no mutant on.
+     - low
+     - The RTL writes each half word as a whole. No other write of that form
+       is left.
+     - The mutant check's run with no mutant on, in CI.
