@@ -13,6 +13,7 @@ TARGETS_BROAD = ((12, 12, 5, 1), (10, 12, 6, 3))
 
 SIGMA = 7.0
 SIGMA_FULL_SCALE = 200.0
+SIGMA_NOISY = 30.0
 FULL = code.POSITIONS * slots.PAIRS_PER_POSITION
 
 # Gaps between sectors for the gap independence runs: no flush, a flush that
@@ -37,7 +38,9 @@ CASES = {
     "short3": (SectorSpec(3, positions(8)), SectorSpec(4, positions(8)), SectorSpec(5, positions(8))),
     "targets2": (SectorSpec(6, positions(8)), SectorSpec(7, positions(8), TARGETS_BROAD)),
     "cut": (SectorSpec(8, positions(6, 100)), SectorSpec(9, positions(8))),
-    "saturate": (SectorSpec(10, positions(4), sigma=SIGMA_FULL_SCALE),),
+    # The second sector's noise is large but leaves the targets visible, so an error in the warm-up
+    # recursion's compares still reaches the output; at full scale or at low noise it washes out.
+    "saturate": (SectorSpec(10, positions(4), sigma=SIGMA_FULL_SCALE), SectorSpec(11, positions(4), sigma=SIGMA_NOISY)),
 }
 
 

@@ -292,10 +292,14 @@ module lawu_jdd_bench #(
   // the design would race with it.
   bit sample_abort;
   int sectors_started;
+  int hole_pair;        // pair of each position that follows a hole, or -1
+  int hole_cycles;
 
   initial begin
     sample_abort = 1'b0;
     sectors_started = 0;
+    hole_pair = -1;
+    hole_cycles = 0;
   end
 
   task automatic settle();
@@ -324,6 +328,13 @@ module lawu_jdd_bench #(
       if (n > 0) begin
         @(posedge clk);
         settle();
+      end
+      if (n > 0 && n % PAIRS_PER_POSITION == hole_pair) begin
+        repeat (hole_cycles) begin
+          drive_idle_pair();
+          @(posedge clk);
+          settle();
+        end
       end
       if (sample_abort) begin
         drive_idle_pair();
@@ -589,6 +600,53 @@ module lawu_jdd_bench #(
       if (axi_low_edges > SYNC_EDGES && busy) fail("AXI ready or valid asserted while the synchronised AXI reset is still on");
       axi_high_edges <= axi_high_edges + 1;
       if (axi_high_edges == SYNC_EDGES - 1) axi_low_edges <= 0;
+    end
+  end
+
+  // AXI CHANNEL TIMING
+  // Out of reset a ready is high exactly while its channel is idle, and a
+  // response rises on the second edge after the handshake that completes
+  // its request (the later of AW and W for a write).
+  bit read_open;
+  bit address_open;
+  bit data_open;
+  int read_edges;
+  int write_edges;
+
+  initial begin
+    read_open = 1'b0;
+    address_open = 1'b0;
+    data_open = 1'b0;
+    read_edges = 0;
+    write_edges = 0;
+  end
+
+  always @(posedge s_axi_aclk) begin
+    if (!s_axi_aresetn || axi_high_edges < SYNC_EDGES) begin
+      read_open = 1'b0;
+      address_open = 1'b0;
+      data_open = 1'b0;
+    end else begin
+      read_edges++;
+      write_edges++;
+      if (s_axi_arready !== !read_open) fail($sformatf("ARREADY %b with %0d reads outstanding", s_axi_arready, read_open));
+      if (s_axi_awready !== !address_open) fail($sformatf("AWREADY %b with %0d write addresses taken", s_axi_awready, address_open));
+      if (s_axi_wready !== !data_open) fail($sformatf("WREADY %b with %0d write data taken", s_axi_wready, data_open));
+      if (s_axi_rvalid !== (read_open && read_edges >= 2)) fail($sformatf("RVALID %b on edge %0d after the AR handshake", s_axi_rvalid, read_edges));
+      if (s_axi_bvalid !== (address_open && data_open && write_edges >= 2)) fail($sformatf("BVALID %b on edge %0d after the write was taken", s_axi_bvalid, write_edges));
+
+      if (s_axi_rvalid && s_axi_rready) read_open = 1'b0;
+      if (s_axi_arvalid && s_axi_arready) begin
+        read_open = 1'b1;
+        read_edges = 0;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        address_open = 1'b0;
+        data_open = 1'b0;
+      end
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)) write_edges = 0;
+      if (s_axi_awvalid && s_axi_awready) address_open = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) data_open = 1'b1;
     end
   end
 
@@ -959,16 +1017,35 @@ module lawu_jdd_bench #(
     for (int s = 0; s < case_count; s++) send_sector(case_first + s);
     idle_samples(1);
     wait_output_done(8000);
+
+    // Stalls of 1.4 slots leave the next position queued behind the one on
+    // offer. The period is not a whole number of slots, so the stalls meet
+    // different places of the output queue.
+    ready_mode = READY_HELD;
+    fork
+      begin
+        for (int s = 0; s < case_count; s++) send_sector(case_first + s);
+        idle_samples(1);
+      end
+      repeat (4 * case_count) begin
+        hd_held = 1'b0;
+        repeat (360) @(posedge clk);
+        hd_held = 1'b1;
+        repeat (230 + seed * 13) @(posedge clk);
+      end
+    join
+    hd_held = 1'b1;
+    wait_output_done(8000);
     ready_mode = READY_HIGH;
     expect_quiet_output(300);
-    expect_clean_status("after both backpressure patterns");
+    expect_clean_status("after the backpressure patterns");
   endtask
 
   task automatic run_gaps();
     int gaps [5] = '{0, 1, 255, 256, 3000};
 
     load_case("short3", case_first, case_count);
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     start_run();
     commit_targets(sector_taps[case_first]);
     ready_mode = READY_RANDOM;
@@ -977,6 +1054,20 @@ module lawu_jdd_bench #(
       idle_samples(gaps[g]);
       send_sector(case_first + (g + 1) % case_count);
     end
+
+    // A hole inside every position delays each slot by its length, so the
+    // slot timetable pauses for one, two or three cycles at each boundary.
+    for (int s = 0; s < case_count; s++) begin
+      hole_pair = 37 + 50 * s;
+      hole_cycles = s + 1;
+      send_sector(case_first + s);
+    end
+    hole_cycles = 1;
+    for (int s = 0; s < case_count; s++) begin
+      hole_pair = 255 - 40 * s;
+      send_sector(case_first + s);
+    end
+    hole_pair = -1;
     idle_samples(1);
     wait_output_done(8000);
     expect_quiet_output(300);
