@@ -64,13 +64,13 @@ set_output_delay {*}$axi_edge -max 600 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# rst_n is asynchronous at the pin. It is synchronised by sync_2ff and also gates hd_valid and so_valid
-# directly, so every path from it is bounded to one core period and has no hold check.
+# rst_n is asynchronous at the pin and reaches only its sync_2ff, so its one path is bounded to one core
+# period and has no hold check.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 # Hold has no meaning for an asynchronous pin; the setup bound above stays.
 set_false_path -hold -from [get_ports rst_n]
-# s_axi_aresetn is asynchronous at the pin. It is synchronised by sync_2ff and gates the AXI readies and
-# valids directly, so every path from it is bounded to one AXI period and has no hold check.
+# s_axi_aresetn is asynchronous at the pin and reaches only its sync_2ff, so its one path is bounded to one
+# AXI period and has no hold check.
 set_max_delay -ignore_clock_latency 2000 -from [get_ports s_axi_aresetn]
 # Hold has no meaning for an asynchronous pin; the setup bound above stays.
 set_false_path -hold -from [get_ports s_axi_aresetn]
