@@ -931,7 +931,7 @@ module lawu_jdd_bench #(
     commit_cycles = cycle - start;
   endtask
 
-  // RUN HELPERS
+  // RUN TASKS
   task automatic start_run();
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
