@@ -23,8 +23,9 @@ GRID := $(BUILD)/pdn/$(TOP).odb
 SCAN := $(BUILD)/scan/$(TOP).odb
 PLACED := $(BUILD)/place/$(TOP).odb
 STITCHED := $(BUILD)/stitch/$(TOP).odb
+CLOCKED := $(BUILD)/cts/$(TOP).odb
 
-.PHONY: flow synth floorplan pdn scan place stitch early check-floorplan check-floorplan-bad check-chains FORCE
+.PHONY: flow synth floorplan pdn scan place stitch cts early check-floorplan check-floorplan-bad check-chains FORCE
 .PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12 picture
 flow: place
 synth: $(NETLIST)
@@ -33,6 +34,7 @@ pdn: $(GRID)
 scan: $(SCAN)
 place: $(PLACED)
 stitch: $(STITCHED)
+cts: $(CLOCKED)
 
 # STAMPS
 # A stage reruns only when the content of its inputs changes. Its stamp holds a hash of them and is
@@ -55,6 +57,8 @@ $(BUILD)/place/inputs.sha256: $(SCAN) FORCE
 	$(call stamp,$(SCAN:.odb=.def) flow/place.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/stitch/inputs.sha256: $(PLACED) FORCE
 	$(call stamp,$(PLACED:.odb=.def) flow/scan_stitch.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/cts/inputs.sha256: $(STITCHED) FORCE
+	$(call stamp,$(STITCHED:.odb=.def) flow/cts.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
 
 # STAGES
 $(BUILD)/synth/rtl.f: $(BUILD)/synth/inputs.sha256
@@ -78,6 +82,9 @@ $(PLACED): $(BUILD)/place/inputs.sha256
 # Chains are stitched by location once the cells are placed.
 $(STITCHED): $(BUILD)/stitch/inputs.sha256
 	$(call layout,flow/scan_stitch.tcl) 2>&1 | tee $(@D)/stitch.log
+
+$(CLOCKED): $(BUILD)/cts/inputs.sha256
+	$(call layout,flow/cts.tcl) 2>&1 | tee $(@D)/cts.log
 
 # CHECKS
 early: $(PLACED)

@@ -71,3 +71,25 @@ set scan_swap {DFFHQNx SDFHx DFFLQNx SDFLx}   ;# plain flop name stem, scan twin
 set place_density 0.62
 set place_seed 1
 set setup_margin 0                       ;# ps
+
+# CLOCK TREE
+# Hold is repaired at the fast corner too. The SRAM models have one view, so it serves both corners.
+set fast_lib_files {}
+foreach vt $corner_vts {
+  set name [dict get {R RVT L LVT SL SLVT} $vt]
+  lappend fast_lib_files \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${name}_FF_nldm_220123.lib \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${name}_FF_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${name}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${name}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${name}_FF_nldm_211120.lib.gz
+}
+foreach master $macro_masters {
+  lappend fast_lib_files $platform_dir/lib/NLDM/$master.lib
+}
+set clock_buffer BUFx12_ASAP7_75t_R
+set clock_wire_layer M5                  ;# 19 ohm/um, against the platform's 51 for clock wires
+# The skew limit counts the tree builder's reserve for routing. At 40 ps the tree came out no better
+# and hold repair needed a fifth more buffers.
+set clock_max_skew 80                    ;# ps
+set hold_margin 10                       ;# ps
