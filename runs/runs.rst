@@ -58,3 +58,13 @@ until a clock tree is built. Overflow and DRC count are for routed runs.
      -
      - 31,098 placed, core 53,531
      - r04_placement_pipelined.rst
+   * - r05
+     - ``f41c893``
+     - clock tree, hold repair
+     - +7.8 (SS)
+     - 0
+     - +4.8 (FF)
+     -
+     -
+     - utilisation 61.7%, 18,559 hold buffers
+     - r05_clock_tree.rst
