@@ -59,11 +59,8 @@ to = ["u_regs_core.target_taps_0", "u_regs_core.target_taps_1", "u_regs.status_h
 reason = "held data, captured only after the request has passed its synchroniser"
 
 [[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers OKAY or SLVERR only, both with bit 0 clear"
-
-[[allow]]
 what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
-reason = "registers are word aligned, and the protection attributes are ignored"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot",
+         "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+         "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word aligned, the protection attributes are ignored, and a tap register keeps 6 bits of each byte"
