@@ -23,3 +23,12 @@ equivalence = $(call equiv_job,$(1),$(2),$(3),$(4),$(5)) && cd "$$(realpath $(1)
 # Passes only on a difference (exit 1): no answer (2) or a refused input (3 to 5) is a failure too.
 equivalence_differs = $(call equiv_job,$(1),$(2),$(3),$(4)) && cd "$$(realpath $(1))" && \
   { $(EQCHECK) --config $(2) && status=0 || status=$$?; echo "exit $$status"; test $$status -eq 1; }
+
+# SIMULATION
+POPPY ?= poppy
+SIM_THREADS ?= 2
+# $(call gate_simulation,LIBRARY_FILES,SOURCES,TOP,PLUSARGS)
+# Runs in four states with every register starting at X and the cells' specify blocks left out. Library files
+# only supply the modules that the sources instantiate. The netlist has no timescale of its own.
+gate_simulation = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  $(addprefix -v ,$(1)) $(2) --top $(3) $(4)
