@@ -14,7 +14,7 @@ module q_delay_line #(
 
   logic [DEPTH:0]   valid;
   logic [WIDTH-1:0] data [DEPTH+1];
-  logic [DEPTH-1:0] stage_clk;
+  logic             line_clk;
 
   assign valid[0] = in_valid;
   assign data[0] = in_data;
@@ -29,20 +29,23 @@ module q_delay_line #(
   end
 
   // DATA STAGES
-  // A stage is clocked only when the stage before it holds a valid word. Each
-  // stage holds the complement of the one before it, because the library's
-  // flops have only an inverted output and can then chain without inverters.
-  for (genvar s = 0; s < DEPTH; s++) begin : g_stage
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (valid[s]),
-      .test_enable(scan_en),
-      .gated_clk  (stage_clk[s])
-    );
+  // One gate clocks every stage while any stage holds a valid word, so the
+  // whole line shifts in step with the valid chain. Stages share one branch of
+  // the clock tree and their direct stage-to-stage paths see no gate-to-gate
+  // skew. Each stage holds the complement of the one before it, because the
+  // library's flops have only an inverted output and can then chain without
+  // inverters.
+  clock_gate u_gate (
+    .clk        (clk),
+    .enable     (|valid[DEPTH-1:0]),
+    .test_enable(scan_en),
+    .gated_clk  (line_clk)
+  );
 
+  for (genvar s = 0; s < DEPTH; s++) begin : g_stage
     logic [WIDTH-1:0] held;
 
-    always_ff @(posedge stage_clk[s]) begin
+    always_ff @(posedge line_clk) begin
       held <= ~data[s];
     end
 
