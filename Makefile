@@ -24,8 +24,12 @@ SCAN := $(BUILD)/scan/$(TOP).odb
 PLACED := $(BUILD)/place/$(TOP).odb
 STITCHED := $(BUILD)/stitch/$(TOP).odb
 CLOCKED := $(BUILD)/cts/$(TOP).odb
+GROUTED := $(BUILD)/grt/$(TOP).odb
+ROUTED := $(BUILD)/route/$(TOP).odb
+REPAIRED := $(BUILD)/eco/$(TOP).odb
+GDS := $(BUILD)/final/$(TOP).gds
 
-.PHONY: flow synth floorplan pdn scan place stitch cts early check-floorplan check-floorplan-bad check-chains FORCE
+.PHONY: flow synth floorplan pdn scan place stitch cts grt route eco gds signoff early check-floorplan check-floorplan-bad check-chains FORCE
 .PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12 picture
 flow: place
 synth: $(NETLIST)
@@ -35,6 +39,10 @@ scan: $(SCAN)
 place: $(PLACED)
 stitch: $(STITCHED)
 cts: $(CLOCKED)
+grt: $(GROUTED)
+route: $(ROUTED)
+eco: $(REPAIRED)
+gds: $(GDS)
 
 # STAMPS
 # A stage reruns only when the content of its inputs changes. Its stamp holds a hash of them and is
@@ -59,6 +67,15 @@ $(BUILD)/stitch/inputs.sha256: $(PLACED) FORCE
 	$(call stamp,$(PLACED:.odb=.def) flow/scan_stitch.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/cts/inputs.sha256: $(STITCHED) FORCE
 	$(call stamp,$(STITCHED:.odb=.def) flow/cts.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+
+$(BUILD)/grt/inputs.sha256: $(CLOCKED) FORCE
+	$(call stamp,$(CLOCKED:.odb=.def) flow/grt.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/route/inputs.sha256: $(GROUTED) FORCE
+	$(call stamp,$(GROUTED:.odb=.def) flow/route.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/eco/inputs.sha256: $(ROUTED) FORCE
+	$(call stamp,$(ROUTED:.odb=.def) flow/eco.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/final/inputs.sha256: $(REPAIRED) FORCE
+	$(call stamp,$(REPAIRED:.odb=.def) scripts/def_to_gds.py $(SETTINGS),)
 
 # STAGES
 $(BUILD)/synth/rtl.f: $(BUILD)/synth/inputs.sha256
@@ -85,6 +102,32 @@ $(STITCHED): $(BUILD)/stitch/inputs.sha256
 
 $(CLOCKED): $(BUILD)/cts/inputs.sha256
 	$(call layout,flow/cts.tcl) 2>&1 | tee $(@D)/cts.log
+
+$(GROUTED): $(BUILD)/grt/inputs.sha256
+	$(call layout,flow/grt.tcl) 2>&1 | tee $(@D)/grt.log
+
+$(ROUTED): $(BUILD)/route/inputs.sha256
+	$(call layout,flow/route.tcl) 2>&1 | tee $(@D)/route.log
+
+# Timing is repaired on the extracted wires by a scripted ECO on the routed database.
+$(REPAIRED): $(BUILD)/eco/inputs.sha256
+	$(call layout,flow/eco.tcl) 2>&1 | tee $(@D)/eco.log
+
+# The GDS is the routed DEF with the standard cells' layouts; the SRAM models have none and keep their LEF
+# pins and outline.
+LAYOUT_FILES = $(shell printf 'source $(SETTINGS)\nputs "[list $$tech_lef] $$cell_lefs"\n' | tclsh)
+CELL_GDS = $(shell printf 'source $(SETTINGS)\nforeach vt $$corner_vts { puts $$platform_dir/gds/asap7sc7p5t_28_$${vt}_220121a.gds }\n' | tclsh)
+$(GDS): $(BUILD)/final/inputs.sha256
+	$${PYTHON_EXE:-python3} scripts/def_to_gds.py --def $(REPAIRED:.odb=.def) \
+	  --tech $$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_FILES)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --abstract '^fake(ram|regfile)' --out $@ 2>&1 | tee $(@D)/gds.log
+
+# SIGN-OFF
+# The full sign-off run on the routed design, in both modes and at every corner, with the project's own
+# checks after it. It needs most of the machine's memory at this size, hence four jobs.
+SIGNOFF_JOBS ?= 4
+signoff: $(GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 # CHECKS
 early: $(PLACED)
@@ -117,6 +160,46 @@ equiv-bad: $(NETLIST)
 	sed '0,/^  AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /' $(NETLIST) > $(BUILD)/equiv/bad/$(TOP).v
 	! cmp -s $(NETLIST) $(BUILD)/equiv/bad/$(TOP).v
 	$(call equivalence_differs,$(BUILD),equiv/bad/job.yaml,equiv/bad/$(TOP).v,$(CLOCKS))
+
+# ROUTED CHECKS
+LAYOUT_REPORT := $(BUILD)/report/clock_trees.txt
+
+.PHONY: check-routed check-routed-bad check-layout-report check-layout-report-bad
+
+check-routed: $(REPAIRED)
+	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOORPLAN:.odb=.def) \
+	  --routed $(REPAIRED:.odb=.def)
+
+# A copy of the routed DEF gets a wire on M8, a long M1 wire, two west pins swapped, irq moved south, one
+# macro mirrored, half the rows removed and every cell made SLVT. Each fault must be reported.
+check-routed-bad: $(REPAIRED)
+	$(PYTHON) scripts/check_floorplan.py --break-routed $(REPAIRED:.odb=.def) $(BUILD)/eco/broken.def
+	! $(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOORPLAN:.odb=.def) \
+	  --routed $(BUILD)/eco/broken.def > $(BUILD)/eco/broken.txt
+	for fault in 'utilization' 'SLVT is' 'wire above M7' 'M1 only for pin access' 'every pin keeps its side' \
+	             'west pins keep' 'macros keep their floorplan'; do \
+	  grep -q "^FAIL  .*$$fault" $(BUILD)/eco/broken.txt || { echo "not caught: $$fault"; exit 1; }; \
+	done
+	rm $(BUILD)/eco/broken.def
+
+# Writes clock_trees.txt and app_rf.txt. Parasitics come from LAYOUT_SPEF when it is set.
+$(LAYOUT_REPORT): $(REPAIRED) flow/report_layout.tcl $(SETTINGS) $(SDC)
+	mkdir -p $(@D)
+	LAYOUT_DB=$(REPAIRED) $(call layout,flow/report_layout.tcl) 2>&1 | tee $(@D)/report_layout.log
+
+check-layout-report: $(LAYOUT_REPORT)
+	$(PYTHON) scripts/check_layout_report.py --settings $(SETTINGS) --reports $(BUILD)/report --clocks $(CLOCKS)
+
+# A copy of the reports gets an unreadable line, the register-file area removed, no buffers on s_axi_aclk,
+# 999 ps of skew on clk and a negative slack on one register-file port. Each fault must be reported.
+check-layout-report-bad: $(LAYOUT_REPORT)
+	$(PYTHON) scripts/check_layout_report.py --break-reports $(BUILD)/report $(BUILD)/report/broken
+	! $(PYTHON) scripts/check_layout_report.py --settings $(SETTINGS) --reports $(BUILD)/report/broken \
+	  --clocks $(CLOCKS) > $(BUILD)/report/broken.txt
+	for fault in 'every line of clock_trees.txt' 'section REGISTER FILE AREA' 's_axi_aclk has a tree' \
+	             'clk at slow' 'setup slack -5.0'; do \
+	  grep -q "^FAIL  .*$$fault" $(BUILD)/report/broken.txt || { echo "not caught: $$fault"; exit 1; }; \
+	done
 
 # MODEL AND BENCH
 vectors:
@@ -158,8 +241,8 @@ bench-depth12:
 	mkdir -p $(DEPTH_BENCH)/models
 	for macro in fakeram_256x64 fakeram_256x128; do \
 	  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(KIT_VERILOG)/$$macro.v > $(DEPTH_BENCH)/models/$$macro.v; \
-	  ! grep -q '| (mem' $(DEPTH_BENCH)/models/$$macro.v; \
 	done
+	! grep -q '| (mem' $(DEPTH_BENCH)/models/*.v
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module lawu_jdd_rf12_tb -Mdir $(DEPTH_BENCH)/obj -j 4 \
 	  $(RTL_FILES) models/*.sv $(DEPTH_BENCH)/models/*.v $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -173,3 +256,70 @@ bench-depth12:
 MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
 picture: $(PLACED)
 	$(PYTHON) scripts/layout_picture.py $(PLACED:.odb=.def) doc/images/placed.png --lef $(MACRO_LEFS) --pixels-per-um 2.5
+
+# GATE-LEVEL SIMULATION
+# Both checks run on a netlist from the layout flow with its scan chains stitched, named by GATE_NETLIST, and
+# never build one. The kit's cell models are RVT only, so run-time copies are renamed for LVT and SLVT. The
+# fakeram models get the same write correction as in the depth bench.
+GATE_NETLIST ?= $(REPAIRED:.odb=.v)
+GATE_SIM ?= build/gatesim
+KIT_CELLS := $(addprefix asap7sc7p5t_,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
+  SIMPLE_RVT_TT_201020)
+GATE_CELLS := $(KIT_CELLS:%=$(KIT_VERILOG)/stdcell/%.v) $(KIT_VERILOG)/stdcell/empty.v \
+  $(foreach vt,L SL,$(KIT_CELLS:%=$(GATE_SIM)/cells/%_$(vt).v) $(GATE_SIM)/cells/empty_$(vt).v) \
+  $(GATE_SIM)/cells/fakeram_256x64.v $(GATE_SIM)/cells/fakeram_256x128.v models/fakeram7_64x256.sv \
+  models/fakeregfile_64x64.sv
+
+# $(call scan_shift_run,NETLIST,DIR) traces the chains, then shifts a pattern through all of them.
+scan_shift_run = mkdir -p $(2) && rm -f $(2)/chains.txt && { test -f $(1) || { echo "no netlist $(1)"; false; }; } && \
+  $(PYTHON) scripts/scan_chains.py $(1) --table $(2)/chains.txt | tee $(2)/chains.log && \
+  $(call gate_simulation,$(GATE_CELLS),$(1) tb/scan_shift_tb.sv,scan_shift_tb,+chains=$(2)/chains.txt) 2>&1 \
+    | tee $(2)/scan_shift.log | tail -n 20 && \
+  grep -q '^SCAN PASS' $(2)/scan_shift.log
+
+# $(call reset_x_run,NETLIST,DIR) starts from X, applies both resets and checks the outputs while idle.
+reset_x_run = mkdir -p $(2) && { test -f $(1) || { echo "no netlist $(1)"; false; }; } && \
+  $(call gate_simulation,$(GATE_CELLS),$(1) tb/reset_x_tb.sv,reset_x_tb) 2>&1 | tee $(2)/reset_x.log | tail -n 21 && \
+  grep -q '^RESET PASS' $(2)/reset_x.log
+
+.PHONY: gate-cells scan-shift scan-shift-bad reset-x reset-x-bad
+gate-cells:
+	mkdir -p $(GATE_SIM)/cells
+	for cells in $(KIT_CELLS) empty; do \
+	  for vt in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	      $(KIT_VERILOG)/stdcell/$$cells.v > $(GATE_SIM)/cells/$${cells}_$$vt.v; \
+	  done; \
+	done
+	for macro in fakeram_256x64 fakeram_256x128; do \
+	  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(KIT_VERILOG)/$$macro.v > $(GATE_SIM)/cells/$$macro.v; \
+	done
+	! grep -q '| (mem' $(GATE_SIM)/cells/fakeram_*.v
+
+scan-shift: gate-cells
+	$(call scan_shift_run,$(GATE_NETLIST),$(GATE_SIM)/scan)
+
+# The check must fail on broken chains. The middle flops of chains 0 and 1 swap their scan inputs in one copy,
+# which the trace must reject. In the other, one flop has its scan enable tied low, which only the shift can
+# find.
+scan-shift-bad: gate-cells
+	mkdir -p $(GATE_SIM)/bad
+	$(PYTHON) scripts/scan_chains.py $(GATE_NETLIST) --break swap-si --copy $(GATE_SIM)/bad/swap_si.v
+	! { $(call scan_shift_run,$(GATE_SIM)/bad/swap_si.v,$(GATE_SIM)/bad/swap_si); }
+	grep -q 'is reached from scan_in' $(GATE_SIM)/bad/swap_si/chains.log
+	$(PYTHON) scripts/scan_chains.py $(GATE_NETLIST) --break hold-se --copy $(GATE_SIM)/bad/hold_se.v
+	! { $(call scan_shift_run,$(GATE_SIM)/bad/hold_se.v,$(GATE_SIM)/bad/hold_se); }
+	grep -q '^SCAN TRACE PASS' $(GATE_SIM)/bad/hold_se/chains.log
+	grep -q 'SCAN FAIL: 1 of' $(GATE_SIM)/bad/hold_se/scan_shift.log
+
+reset-x: gate-cells
+	$(call reset_x_run,$(GATE_NETLIST),$(GATE_SIM)/reset)
+
+# The check must fail when a control output stays unknown. A copy of the netlist gets a second driver of X on
+# hd_valid, and this target passes only if the check reports hd_valid.
+reset-x-bad: gate-cells
+	mkdir -p $(GATE_SIM)/bad
+	sed "s/^endmodule/ assign hd_valid = 1'bx;\nendmodule/" $(GATE_NETLIST) > $(GATE_SIM)/bad/hd_valid_x.v
+	test "$$(grep -c "assign hd_valid = 1'bx;" $(GATE_SIM)/bad/hd_valid_x.v)" -eq 1
+	! { $(call reset_x_run,$(GATE_SIM)/bad/hd_valid_x.v,$(GATE_SIM)/bad/hd_valid_x); }
+	grep -q 'hd_valid is x after reset' $(GATE_SIM)/bad/hd_valid_x/reset_x.log

@@ -77,6 +77,154 @@ foreach {iterm flops} $detached {
 }
 close $report
 
+# CHAIN ORDER
+# Chains were stitched by location before the tree existed, so a link often joins flops on two leaf nets
+# whose arrivals differ, and each such link needs hold buffers. Each chain keeps its flops, but they are
+# taken leaf by leaf: a leaf's flops run together, in their old order, and leaves follow in the order of
+# their first flop. Buffers that repair left on the old links are removed first.
+proc scan_loads {net} {
+  set flops {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend flops $inst
+    } elseif {[string match BUF* $master]} {
+      lappend buffers $inst
+    }
+  }
+  list $flops $buffers
+}
+
+proc trace_chain {start_net} {
+  set flops {}
+  set buffers {}
+  set net $start_net
+  while {1} {
+    set pending [list $net]
+    set found {}
+    while {[llength $pending] && ![llength $found]} {
+      set pending [lassign $pending current]
+      lassign [scan_loads $current] found chain_buffers
+      if {[llength $found] > 1} {
+        error "net [$current getName] reaches [llength $found] scan inputs"
+      }
+      if {![llength $found]} {
+        foreach buffer $chain_buffers {
+          lappend pending [[$buffer findITerm Y] getNet]
+          lappend buffers $buffer
+        }
+      }
+    }
+    if {![llength $found]} break
+    set flop [lindex $found 0]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  list $flops $buffers
+}
+
+proc leaf_of {flop} {
+  [[$flop findITerm CLK] getNet] getName
+}
+
+proc cross_leaf_links {flops} {
+  set count 0
+  foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+    if {[leaf_of $previous] ne [leaf_of $next]} { incr count }
+  }
+  return $count
+}
+
+proc port_buffer {bterm net inst_name net_name direction} {
+  global port_buffer_master
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_buffer_master]
+  set inst [odb::dbInst_create $block $master $inst_name]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block $net_name]
+  if {$direction eq "input"} {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $buffered
+  } else {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $buffered
+    $bterm connect $buffered
+  }
+  return $buffered
+}
+
+set chain_report [open $stage/chain_order.txt w]
+set links_before 0
+set links_after 0
+set removed_buffers 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  lassign [trace_chain $in_net] flops buffers
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  if {![llength $flops]} {
+    error "chain $chain has no flops behind scan_in\[$chain\]"
+  }
+  incr links_before [cross_leaf_links $flops]
+
+  set order {}
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [leaf_of $flop] $flop
+  }
+  dict for {leaf members} $leaves {
+    lappend order {*}$members
+  }
+  set last [lindex $order end]
+  if {[string match $sync_first_stage [$last getName]] && [llength $order] > 1} {
+    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  }
+  incr links_after [cross_leaf_links $order]
+
+  foreach flop $flops {
+    [$flop findITerm SI] disconnect
+  }
+  $out_term disconnect
+  set removed 1
+  while {$removed} {
+    set removed 0
+    set kept {}
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+        lappend kept $buffer
+        continue
+      }
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL"} { odb::dbNet_destroy $output }
+      incr removed_buffers
+      set removed 1
+    }
+    set buffers $kept
+  }
+
+  # Each scan port gets a buffer of its own beside its pin.
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set previous [port_buffer $in_term $in_net "scan_in_buffer_$chain" "scan_in_buffered_$chain" input]
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  port_buffer $out_term $previous "scan_out_buffer_$chain" "scan_out_buffered_$chain" output
+  puts $chain_report [format "chain %2d  %5d flops  %4d leaves" $chain [llength $order] [dict size $leaves]]
+}
+puts $chain_report "links across leaves: $links_before before, $links_after after"
+puts $chain_report "buffers removed from old links: $removed_buffers"
+close $chain_report
+puts "cts: links across leaves $links_before before, $links_after after; $removed_buffers chain buffers removed"
+
 # CONSTRAINTS
 # Port budgets count from the registers' mean clock arrival once the tree stands.
 set ::clock_tree_built 1

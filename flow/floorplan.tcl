@@ -88,10 +88,12 @@ proc unit_area {prefix} {
 }
 
 # APP BANKS
-# A column flush with the east core edge, pins (on the west side of the LEF) facing the lanes.
+# A column flush with the east core edge, pins (on the west side of the LEF) facing the lanes. Each bank
+# has a pin on every M4 track of that edge, so the banks stand apart and the nets can also come in through
+# the gaps between them.
 set banks [macros_of fakeram7_64x256]
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
-set bank_gap [expr {2 * $macro_halo}]
+set bank_gap [expr {max(2 * $macro_halo, $bank_spacing)}]
 set column_height [expr {[llength $banks] * $bank_height + ([llength $banks] - 1) * $bank_gap}]
 set bank_x [expr {$core_right - $bank_width}]
 set column_bottom [expr {$core_bottom + ($core_height - $column_height) / 2}]

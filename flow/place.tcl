@@ -20,6 +20,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # REPAIR
+# Every data port gets a buffer of its own beside its pin. The scan ports get theirs when the chains are
+# stitched, and scan_en, which is held by case analysis, gets its buffer tree from repair_design.
+buffer_ports -buffer_cell $port_buffer_master
 # scan_en and the reset synchronisers' outputs reach thousands of pins, so they get buffer trees here.
 estimate_parasitics -placement
 repair_design

@@ -38,6 +38,7 @@ foreach master $macro_masters {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
+set port_buffer_master BUFx4_ASAP7_75t_R
 
 # FLOORPLAN
 set site asap7sc7p5t
@@ -45,7 +46,8 @@ set core_utilization 0.52
 set aspect_ratio 1.6                     ;# height over width
 set core_margin 2.16                     ;# die edge to core, in um
 set macro_halo 2.0                       ;# keep-out round every macro, in um
-set pin_edge_channel 6.0                 ;# extra room at a macro's pin edge for hold buffers, in um
+set pin_edge_channel 10.0                ;# extra room at a macro's pin edge for hold buffers, in um
+set bank_spacing 20.0                    ;# between the application banks, in um
 set ingest_inset 4.0                     ;# ingest macros in from the west core edge, in um
 set ingest_bottom 8.0                    ;# lowest ingest macro above the core's south edge, in um
 set band_density 0.50                    ;# cell density that sizes the lane and register-file regions
@@ -93,3 +95,28 @@ set clock_wire_layer M5                  ;# 19 ohm/um, against the platform's 51
 # and hold repair needed a fifth more buffers.
 set clock_max_skew 80                    ;# ps
 set hold_margin 10                       ;# ps
+
+# ROUTING
+# Global-route capacity kept back on each layer for the detailed router, more on the lower layers, whose
+# tracks also serve pin access.
+set route_adjustments {M2 0.4 M3 0.3 M4 0.25 M5-M7 0.15}
+# Rounds of repair on the extracted wires after detailed routing.
+set eco_rounds 3
+# Each Vt has its own implant, so fillers come in every Vt and the filler beside a cell takes its Vt.
+set fill_cells {}
+set eco_fill_cells {}
+foreach vt $corner_vts {
+  foreach stem {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fill_cells ${stem}_ASAP7_75t_$vt
+  }
+  lappend eco_fill_cells FILLERxp5_ASAP7_75t_$vt
+}
+
+# CHECKS
+# The clock-tree stage ends near 62% of the core. The bound leaves room for the repairs after routing and
+# stops a layout that has outgrown the outline sized at 52%.
+set routed_utilization_max 0.70
+# Skew is the spread of clock arrival over all sinks of one clock at one corner, derates included. The tree
+# came out at 150 ps at the slow corner by placement estimate, and a fifth of the clk period leaves room for
+# routing while still catching a branch that lost its buffers.
+set routed_clock_skew_max 200            ;# ps

@@ -11,6 +11,8 @@ ASPECT_TOLERANCE = 0.02
 INGEST_INSET_MAX = 10.0
 TOP_SIGNAL_LAYER = 7
 SLVT_SHARE_MAX = 0.32
+M1_ACCESS_MAX = 0.27                     # one row: no longer M1 shape fits inside a cell pin
+FILL_MASTERS = re.compile(r"^(FILLER|DECAP)")
 PIN_SIDES = [
     (re.compile(r"^(smp_|hd_|so_)"), "west"),
     (re.compile(r"^(s_axi_|irq$|clk$|rst_n$)"), "north"),
@@ -22,13 +24,14 @@ PIN_SIDES = [
 
 def read_settings(path):
     names = ["core_utilization", "aspect_ratio", "macro_halo", "pin_edge_channel", "signal_layers",
-             "clock_layers", "tech_lef", "cell_lefs", "tap_cell", "scan_chains", "scan_chain_axi"]
+             "clock_layers", "tech_lef", "cell_lefs", "tap_cell", "scan_chains", "scan_chain_axi",
+             "routed_utilization_max"]
     script = "source {%s}\nputs [list %s]\n" % (path, " ".join("$%s" % name for name in names))
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     values = tcl_list(result.stdout.strip())
     settings = dict(zip(names, values))
     settings["cell_lefs"] = tcl_list(settings["cell_lefs"])
-    for name in ("core_utilization", "aspect_ratio", "macro_halo", "pin_edge_channel"):
+    for name in ("core_utilization", "aspect_ratio", "macro_halo", "pin_edge_channel", "routed_utilization_max"):
         settings[name] = float(settings[name])
     return settings
 
@@ -164,6 +167,11 @@ def pin_side(component, masters):
     return turn[component["orient"]].get(side, side)
 
 
+def core_box(rows):
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + 0.27)
+
+
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
@@ -184,10 +192,18 @@ class Report:
             self.failures.append(message)
 
 
+def slvt_share(components, tap_cell):
+    """SLVT share of the standard cells, taps, fill and decap aside, and their count."""
+    cells = [component["master"] for component in components.values()
+             if re.search(r"_ASAP7_75t_(R|L|SL)$", component["master"]) and component["master"] != tap_cell
+             and not FILL_MASTERS.match(component["master"])]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    return (slvt / len(cells) if cells else 1.0), len(cells)
+
+
 def run_checks(settings, pin_rows, floorplan, placed, masters, report):
     rows = placed["rows"]
-    core = (min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + 0.27)
+    core = core_box(rows)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     grid = 0.054
     halo = settings["macro_halo"]
@@ -337,11 +353,8 @@ def run_checks(settings, pin_rows, floorplan, placed, masters, report):
     report.check(not high_wires, "signal wires on M1 to M%d (%s above)" % (TOP_SIGNAL_LAYER, ", ".join(sorted(high_wires)) or "none"))
 
     # threshold voltages
-    cells = [component["master"] for component in placed["components"].values()
-             if re.search(r"_ASAP7_75t_(R|L|SL)$", component["master"]) and component["master"] != settings["tap_cell"]]
-    slvt = sum(1 for master in cells if master.endswith("_SL"))
-    share = slvt / len(cells) if cells else 1.0
-    report.check(share <= SLVT_SHARE_MAX, "SLVT is %.1f%% of %d cells, at most %.0f%%" % (100 * share, len(cells), 100 * SLVT_SHARE_MAX))
+    share, count = slvt_share(placed["components"], settings["tap_cell"])
+    report.check(share <= SLVT_SHARE_MAX, "SLVT is %.1f%% of %d cells, at most %.0f%%" % (100 * share, count, 100 * SLVT_SHARE_MAX))
 
     # scan
     sequential = re.compile(r"^(DFF|SDF|DHL|DLL)")
@@ -411,18 +424,250 @@ def check_chains(settings, stitched, report):
                      "core chains are balanced (%d to %d flops)" % (min(core), max(core)))
 
 
-# A DELIBERATE FAULT
+# ROUTED LAYOUT
+
+def metal_level(layer):
+    match = re.match(r"M(\d+)$", layer or "")
+    return int(match.group(1)) if match else 99
+
+
+def read_via_metals(tech_lef, text):
+    """Metal layers of every via that the technology LEF or the DEF defines."""
+    metals = {}
+    name = None
+    with open(tech_lef) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "VIA":
+                name = words[1]
+                metals[name] = set()
+            elif name and words[:1] == ["LAYER"] and re.match(r"M\d+$", words[1]):
+                metals[name].add(words[1])
+            elif name and words[:1] == ["END"]:
+                name = None
+    for statement in def_statements(text, "VIAS"):
+        name = statement.split()[1]
+        layers = re.search(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", statement)
+        found = set(layers.groups()) if layers else set(re.findall(r"\+\s+RECT\s+(M\d+)", statement))
+        metals[name] = {layer for layer in found if re.match(r"M\d+$", layer)}
+    return metals
+
+
+def net_routes(statement, via_metals):
+    """Wires as (layer, length in DEF units), patches as (layer, size) and vias by name, of one NETS statement."""
+    wires, patches, vias = [], [], []
+    tokens = re.findall(r"[()]|[^\s()]+", statement)
+    layer = last = None
+    expect_layer = False
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        index += 1
+        if expect_layer:
+            layer, last, expect_layer = token, None, False
+        elif token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+            expect_layer = True
+        elif token == "+":
+            layer = last = None
+        elif layer is None:
+            continue
+        elif token in ("TAPERRULE", "STYLE", "MASK"):
+            index += 1
+        elif token in ("RECT", "VIRTUAL"):
+            close = tokens.index(")", index)
+            values = [int(value) for value in tokens[index + 1:close]]
+            index = close + 1
+            if token == "RECT":
+                patches.append((layer, max(values[2] - values[0], values[3] - values[1])))
+            else:
+                last = tuple(values[:2])
+        elif token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index:close]
+            index = close + 1
+            x = last[0] if values[0] == "*" and last else int(values[0])
+            y = last[1] if values[1] == "*" and last else int(values[1])
+            if last is not None:
+                wires.append((layer, abs(x - last[0]) + abs(y - last[1])))
+            last = (x, y)
+        elif token != "TAPER" and token not in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+            vias.append(token)
+            other = via_metals.get(token, set()) - {layer}
+            if len(other) == 1:
+                layer = other.pop()
+    return wires, patches, vias
+
+
+def check_routed(settings, floorplan, routed, masters, report):
+    rows = routed["rows"]
+    core = core_box(rows)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # utilization after routing
+    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
+    unknown = set()
+    for component in routed["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            unknown.add(component["master"])
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            areas["macros"] += area
+        elif component["master"] == settings["tap_cell"]:
+            areas["taps"] += area
+        elif FILL_MASTERS.match(component["master"]):
+            areas["fill"] += area
+        else:
+            areas["cells"] += area
+    report.check(not unknown, "every routed master has a LEF (%s lack one)" % (", ".join(sorted(unknown)) or "none"))
+    utilization = (areas["cells"] + areas["taps"] + areas["macros"]) / core_area
+    report.check(utilization <= settings["routed_utilization_max"],
+                 "utilization %.2f%% after routing (cells %.0f um2, taps %.0f um2, macros %.0f um2, fill and decap "
+                 "%.0f um2 left out, core %.0f um2), at most %.0f%%"
+                 % (100 * utilization, areas["cells"], areas["taps"], areas["macros"], areas["fill"], core_area,
+                    100 * settings["routed_utilization_max"]))
+
+    # threshold voltages
+    share, count = slvt_share(routed["components"], settings["tap_cell"])
+    report.check(share <= SLVT_SHARE_MAX, "SLVT is %.1f%% of %d routed cells, at most %.0f%%"
+                 % (100 * share, count, 100 * SLVT_SHARE_MAX))
+
+    # wires
+    units = routed["units"]
+    via_metals = read_via_metals(settings["tech_lef"], routed["text"])
+    routed_nets = high_nets = m1_nets = 0
+    longest_m1 = 0.0
+    high_layers, unknown_vias = set(), set()
+    for statement in def_statements(routed["text"], "NETS"):
+        wires, patches, vias = net_routes(statement, via_metals)
+        if not (wires or patches or vias):
+            continue
+        routed_nets += 1
+        layers = {layer for layer, _ in wires + patches}
+        for via in vias:
+            if via not in via_metals:
+                unknown_vias.add(via)
+            layers |= via_metals.get(via, set())
+        high = {layer for layer in layers if metal_level(layer) > TOP_SIGNAL_LAYER}
+        if high:
+            high_nets += 1
+            high_layers |= high
+        m1 = [length / units for layer, length in wires + patches if layer == "M1"]
+        if m1 and max(m1) > M1_ACCESS_MAX:
+            m1_nets += 1
+            longest_m1 = max(longest_m1, max(m1))
+    report.check(routed_nets > 0, "%d nets carry routing" % routed_nets)
+    report.check(not unknown_vias, "every via is defined (%s not)" % (", ".join(sorted(unknown_vias)) or "none"))
+    report.check(high_nets == 0, "no signal or clock wire above M%d (found in %d nets, on %s)"
+                 % (TOP_SIGNAL_LAYER, high_nets, ", ".join(sorted(high_layers)) or "none"))
+    report.check(m1_nets == 0, "M1 only for pin access, at most %.2f um a shape (%d nets have longer ones, up to %.2f um)"
+                 % (M1_ACCESS_MAX, m1_nets, longest_m1))
+
+    # pins against the floorplan
+    def sides(layout):
+        die = layout["die"]
+        found = {}
+        for name, pin in layout["pins"].items():
+            if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+                continue
+            gaps = {"west": abs(pin["x"] - die[0]), "east": abs(pin["x"] - die[2]),
+                    "south": abs(pin["y"] - die[1]), "north": abs(pin["y"] - die[3])}
+            side = min(gaps, key=gaps.get)
+            found[name] = (side, pin["y"] if side in ("west", "east") else pin["x"])
+        return found
+    before, after = sides(floorplan), sides(routed)
+    missing = sorted(set(before) - set(after))
+    report.check(not missing and len(before) == len(after), "the routed layout keeps the floorplan's %d pins (%s missing)"
+                 % (len(before), ", ".join(missing[:5]) or "none"))
+    moved = sorted(name for name in before if name in after and before[name][0] != after[name][0])
+    report.check(not moved, "every pin keeps its side (%s moved)" % (", ".join(moved[:5]) or "none"))
+    for side in ("west", "north", "east", "south"):
+        order_before = [name for name in sorted(before, key=lambda name: before[name][1]) if before[name][0] == side]
+        order_after = [name for name in sorted(after, key=lambda name: after[name][1]) if after[name][0] == side]
+        if order_before or order_after:
+            report.check(order_before == order_after, "%d %s pins keep the floorplan's order" % (len(order_before), side))
+
+    # macros against the floorplan
+    planned = {name: component for name, component in floorplan["components"].items()
+               if masters.get(component["master"], {}).get("class") == "BLOCK"}
+    changed = []
+    for name, component in planned.items():
+        now = routed["components"].get(name)
+        if now is None or (now["orient"], now["x"], now["y"]) != (component["orient"], component["x"], component["y"]):
+            changed.append(name)
+    report.check(len(planned) == 10 and not changed, "the %d macros keep their floorplan place and orientation (%s changed)"
+                 % (len(planned), ", ".join(changed) or "none"))
+
+
+# DELIBERATE FAULTS
+
+def pin_place(text, name):
+    match = re.search(r"(- %s \+ NET.*?\+ (?:PLACED|FIXED) \()\s*(-?\d+)\s+(-?\d+)\s*(\)\s*)(\w+)" % re.escape(name), text, re.S)
+    if not match:
+        sys.exit("pin %s not found" % name)
+    return match
+
+
+def place_pin(text, name, x, y, orient):
+    match = pin_place(text, name)
+    return text[:match.start()] + "%s %d %d %s%s" % (match.group(1), x, y, match.group(4), orient) + text[match.end():]
+
+
+def with_pin_moved(text, name, edge):
+    die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    x, y = {"north": ((die[0] + die[2]) // 2, die[3]), "south": ((die[0] + die[2]) // 2, die[1])}[edge]
+    return place_pin(text, name, x, y, "S")
+
 
 def move_pin(name, edge, source, target):
     with open(source) as handle:
         text = handle.read()
+    with open(target, "w") as handle:
+        handle.write(with_pin_moved(text, name, edge))
+
+
+def with_route(text, index, route):
+    """Adds a wire to the index-th net, after its routing or as its only routing."""
+    section = re.search(r"^NETS\s+\d+\s*;", text, re.M)
+    start = position = section.end()
+    for _ in range(index + 1):
+        start, position = position, text.index(";", position + 1)
+    statement = text[start:position]
+    keyword = " NEW " if re.search(r"\+\s+ROUTED\s", statement) else " + ROUTED "
+    return text[:position] + keyword + route + " " + text[position:]
+
+
+def break_routed(source, target):
+    """A copy of a routed DEF with one fault for every routed-layout check."""
+    with open(source) as handle:
+        text = handle.read()
     die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
-    pattern = re.compile(r"(- %s \+ NET.*?\+ (?:PLACED|FIXED) \()\s*(-?\d+)\s+(-?\d+)\s*(\)\s*)(\w+)" % re.escape(name), re.S)
-    match = pattern.search(text)
-    if not match:
-        sys.exit("pin %s not found in %s" % (name, source))
-    x, y = {"north": ((die[0] + die[2]) // 2, die[3]), "south": ((die[0] + die[2]) // 2, die[1])}[edge]
-    text = text[:match.start()] + "%s %d %d %sS" % (match.group(1), x, y, match.group(4)) + text[match.end():]
+    x, y = (die[0] + die[2]) // 2, (die[1] + die[3]) // 2
+
+    # wires on M8 and along M1
+    text = with_route(text, 0, "M8 ( %d %d ) ( %d * )" % (x, y, x + 10000))
+    text = with_route(text, 1, "M1 ( %d %d ) ( * %d )" % (x, y, y + 2000))
+
+    # two west pins swapped, irq moved south
+    first, second = pin_place(text, "smp_valid"), pin_place(text, "smp_sof")
+    places = [(int(match.group(2)), int(match.group(3)), match.group(5)) for match in (first, second)]
+    text = place_pin(text, "smp_valid", *places[1])
+    text = place_pin(text, "smp_sof", *places[0])
+    text = with_pin_moved(text, "irq", "south")
+
+    # one macro mirrored
+    macro = re.search(r"^(\s*- \S+ fake(?:ram|regfile)\S*.*?\+ (?:FIXED|PLACED|FIRM) \(\s*-?\d+\s+-?\d+\s*\)\s*)(\w+)", text, re.M)
+    flipped = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}.get(macro.group(2), "N")
+    text = text[:macro.start(2)] + flipped + text[macro.end(2):]
+
+    # rows above the middle dropped, so the same cells fill half the core
+    text = re.sub(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+(\d+)\s.*\n", lambda row: "" if int(row.group(1)) > y else row.group(0), text, flags=re.M)
+
+    # every RVT and LVT cell made SLVT
+    components = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.M | re.S)
+    swapped = re.sub(r"(- \S+ (?!TAPCELL|FILLER|DECAP)\w+_ASAP7_75t_)(?:R|L) ", r"\1SL ", components.group(0))
+    text = text[:components.start()] + swapped + text[components.end():]
     with open(target, "w") as handle:
         handle.write(text)
 
@@ -434,22 +679,36 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--placed")
     parser.add_argument("--stitched", help="a DEF with the scan chains stitched, whose chains are traced too")
+    parser.add_argument("--routed", help="a routed DEF, checked alone against the floorplan")
     parser.add_argument("--move-pin", nargs=4, metavar=("PIN", "EDGE", "SOURCE", "TARGET"),
                         help="write a copy of a DEF with one pin moved to another edge, and stop")
+    parser.add_argument("--break-routed", nargs=2, metavar=("SOURCE", "TARGET"),
+                        help="write a copy of a routed DEF with a fault for each routed-layout check, and stop")
     args = parser.parse_args()
     if args.move_pin:
         move_pin(*args.move_pin)
         return 0
-    if not all((args.settings, args.pins, args.floorplan, args.placed)):
+    if args.break_routed:
+        break_routed(*args.break_routed)
+        return 0
+    if args.routed:
+        if not all((args.settings, args.floorplan)):
+            parser.error("--settings and --floorplan are needed with --routed")
+    elif not all((args.settings, args.pins, args.floorplan, args.placed)):
         parser.error("--settings, --pins, --floorplan and --placed are needed")
 
     settings = read_settings(args.settings)
     masters = read_lefs(settings["cell_lefs"])
+    floorplan = read_def(args.floorplan)
+    report = Report()
+    if args.routed:
+        check_routed(settings, floorplan, read_def(args.routed), masters, report)
+        print("%s: %d of the routed-layout checks failed" % ("FAIL" if report.failures else "PASS", len(report.failures)))
+        return 1 if report.failures else 0
+
     with open(args.pins) as handle:
         pin_rows = [(row["edge"], row["slot"], row["pin"]) for row in csv.DictReader(handle)]
-    floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
-    report = Report()
     run_checks(settings, pin_rows, floorplan, placed, masters, report)
     if args.stitched:
         check_chains(settings, read_def(args.stitched), report)

@@ -4,7 +4,27 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/lawu_jdd.v"
-def = "build/flow/place/lawu_jdd.def"
+def = "build/flow/eco/lawu_jdd.def"
+gds = "build/flow/final/lawu_jdd.gds"
+
+# The workload run while both sectors stream through every unit.
+[power]
+workload = "test=workload"
+from_ns = 2000
+to_ns = 38400
+# Made by scripts/feed_points.py build/flow/pdn/lawu_jdd.def
+# Flip-chip bumps in a 50.0 um checkerboard from (25.0, 25.0) um, 12 on VDD and 12 on VSS,
+# each moved onto the centre line of the nearest M9 strap of its net.
+sources.VDD = [
+  ["M9", 31.760, 25.000], ["M9", 118.160, 25.000], ["M9", 74.960, 75.000], ["M9", 182.960, 75.000],
+  ["M9", 31.760, 125.000], ["M9", 118.160, 125.000], ["M9", 74.960, 175.000], ["M9", 182.960, 175.000],
+  ["M9", 31.760, 225.000], ["M9", 118.160, 225.000], ["M9", 74.960, 275.000], ["M9", 182.960, 275.000],
+]
+sources.VSS = [
+  ["M9", 72.360, 25.000], ["M9", 180.360, 25.000], ["M9", 29.160, 75.000], ["M9", 115.560, 75.000],
+  ["M9", 72.360, 125.000], ["M9", 180.360, 125.000], ["M9", 29.160, 175.000], ["M9", 115.560, 175.000],
+  ["M9", 72.360, 225.000], ["M9", 180.360, 225.000], ["M9", 29.160, 275.000], ["M9", 115.560, 275.000],
+]
 
 [[mode]]
 name = "func"

@@ -1,0 +1,81 @@
+source flow/settings.tcl
+source flow/checks.tcl
+set build $::env(FLOW_BUILD)
+set stage $build/eco
+file mkdir $stage
+set_thread_count $thread_count
+
+# READ
+define_corners slow fast
+foreach lib $lib_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_lib_files {
+  read_liberty -corner fast $lib
+}
+read_db $build/route/$design_top.odb
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The platform leaves M8 and M9 without resistance; these values are the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# TIMING ON THE ROUTED WIRES
+set rules $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+proc timing_summary {file} {
+  report_wns > $file
+  report_tns >> $file
+  report_worst_slack -max >> $file
+  report_worst_slack -min >> $file
+  report_tns -min >> $file
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -format slack_only >> $file
+    report_checks -path_delay min -scenes $corner -format slack_only >> $file
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+timing_summary $stage/before_eco.txt
+
+# ECO
+# Setup, hold and limit misses on the extracted wires are mended in rounds of repair and incremental
+# routing; a round that makes timing worse is undone. The fill comes out first to give new cells room,
+# and the gaps are filled again with fillers alone, which carry only the rails and so cannot break a
+# spacing rule against the finished wires.
+remove_fillers
+lassign [split $signal_layers -] bottom_layer top_layer
+repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin 0 \
+  -extract_args [list -ext_model_file $rules] \
+  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+filler_placement $eco_fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# REPORT
+extract_parasitics -ext_model_file $rules
+timing_summary $stage/timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $stage/paths.txt
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 > $stage/hold_paths_$corner.txt
+}
+report_design_area >> $stage/timing.txt
+check_antennas -report_file $stage/antenna.txt
+set wiring_faults [check_wiring]
+puts "eco: $wiring_faults wiring faults"
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# SAVE
+# The database and DEF are written before any later extraction, which would drop the router's patches.
+write_db $stage/$design_top.odb
+write_def $stage/$design_top.def
+write_verilog $stage/$design_top.v
+if {$wiring_faults} {
+  error "$wiring_faults wiring faults on the routed design"
+}
