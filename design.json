@@ -76,8 +76,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure",
       "+test=overrun",
       "+test=gaps",
       "+test=cut",
@@ -86,7 +85,8 @@
       "+test=saturate",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=drains"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,6 +41,9 @@ CASES = {
     # The second sector's noise is large but leaves the targets visible, so an error in the warm-up
     # recursion's compares still reaches the output; at full scale or at low noise it washes out.
     "saturate": (SectorSpec(10, positions(4), sigma=SIGMA_FULL_SCALE), SectorSpec(11, positions(4), sigma=SIGMA_NOISY)),
+    # Decoding leaves many APP values short of the rails at this noise, so a CB that reaches its bank late or
+    # not at all changes the soft output.
+    "noisy": (SectorSpec(12, positions(24), sigma=SIGMA_NOISY),),
 }
 
 

@@ -595,6 +595,35 @@ def scenario(partial=100):
     return slots.slot_sequence(sectors, gaps).slots
 
 
+def paused(count, pause):
+    # One sector in which every position waits the given number of idle
+    # cycles before its last pair, so the slot timetable pauses that long
+    # between slots.
+    pairs = count * slots.PAIRS_PER_POSITION
+    sequencer = slots.Sequencer()
+    sequencer.samples = np.zeros((2, 2 * pairs), dtype=np.int64)
+    sequencer.taps = ((14, 10, 3, 1), (12, 11, 4, 2))
+    for pair in range(pairs):
+        if pair % slots.PAIRS_PER_POSITION == slots.PAIRS_PER_POSITION - 1:
+            for _ in range(pause):
+                sequencer.step()
+        sequencer.step(pair, sof=(pair == 0))
+    while sequencer.pending_start is not None or sequencer.window_holds() or sequencer.received:
+        sequencer.step()
+    return sequencer.slots
+
+
+def pause_collisions(depth=6, pauses=range(17), count=12):
+    # Lane write-backs that find their bank taken by a layer read, by the
+    # pause before every slot. These leave the dirty entries that R1 and R2
+    # drain.
+    collisions = {}
+    for pause in pauses:
+        outcome = Study(paused(count, pause), depth).run()
+        collisions[pause] = sum(stats.dirty_writebacks for stats in outcome.stats)
+    return collisions
+
+
 def summarize(outcome, kinds):
     table = {}
     for kind in ("start", "middle", "end", "flush"):
@@ -668,6 +697,12 @@ def main():
     print(f"depth 8: last first-pass write at cycle {first_pass_end} of the detecting slot "
           f"(limit {slots.SLOT_CYCLES + FIRST_PASS_DEADLINE}), last turbo update at {update_end} "
           f"(limit {slots.SLOT_CYCLES + UPDATE_DEADLINE})")
+
+    # PAUSES BETWEEN SLOTS
+    collisions = pause_collisions()
+    busy = {pause: count for pause, count in collisions.items() if count}
+    print("depth 6, 12 positions with a pause before every slot: lane write-backs that found their bank busy, "
+          "by pause: " + (", ".join(f"{pause}: {count}" for pause, count in busy.items()) or "none"))
 
     # CHECKS ON BAD INPUTS
     print()

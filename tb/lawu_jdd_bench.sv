@@ -294,6 +294,7 @@ module lawu_jdd_bench #(
   int sectors_started;
   int hole_pair;        // pair of each position that follows a hole, or -1
   int hole_cycles;
+  int hole_lengths [$]; // when set, position q of a sector waits hole_lengths[q % size]
 
   initial begin
     sample_abort = 1'b0;
@@ -330,7 +331,11 @@ module lawu_jdd_bench #(
         settle();
       end
       if (n > 0 && n % PAIRS_PER_POSITION == hole_pair) begin
-        repeat (hole_cycles) begin
+        int pause;
+
+        pause = hole_cycles;
+        if (hole_lengths.size() != 0) pause = hole_lengths[(n / PAIRS_PER_POSITION) % hole_lengths.size()];
+        repeat (pause) begin
           drive_idle_pair();
           @(posedge clk);
           settle();
@@ -1006,7 +1011,7 @@ module lawu_jdd_bench #(
 
   task automatic run_backpressure();
     load_case("short3", case_first, case_count);
-    watchdog_cycles = 30000;
+    watchdog_cycles = 50000;
     start_run();
     commit_targets(sector_taps[case_first]);
     ready_mode = READY_RANDOM;
@@ -1019,23 +1024,25 @@ module lawu_jdd_bench #(
     wait_output_done(8000);
 
     // Stalls of 1.4 slots leave the next position queued behind the one on
-    // offer. The period is not a whole number of slots, so the stalls meet
-    // different places of the output queue.
+    // offer. Neither period (603 and 616 cycles for seed 1) is a whole number
+    // of slots, so the stalls meet different places of the output queue.
     ready_mode = READY_HELD;
-    fork
-      begin
-        for (int s = 0; s < case_count; s++) send_sector(case_first + s);
-        idle_samples(1);
-      end
-      repeat (4 * case_count) begin
-        hd_held = 1'b0;
-        repeat (360) @(posedge clk);
-        hd_held = 1'b1;
-        repeat (230 + seed * 13) @(posedge clk);
-      end
-    join
-    hd_held = 1'b1;
-    wait_output_done(8000);
+    for (int period = 0; period < 2; period++) begin
+      fork
+        begin
+          for (int s = 0; s < case_count; s++) send_sector(case_first + s);
+          idle_samples(1);
+        end
+        repeat (4 * case_count) begin
+          hd_held = 1'b0;
+          repeat (360) @(posedge clk);
+          hd_held = 1'b1;
+          repeat (230 + (seed + period) * 13) @(posedge clk);
+        end
+      join
+      hd_held = 1'b1;
+      wait_output_done(8000);
+    end
     ready_mode = READY_HIGH;
     expect_quiet_output(300);
     expect_clean_status("after the backpressure patterns");
@@ -1072,6 +1079,33 @@ module lawu_jdd_bench #(
     wait_output_done(8000);
     expect_quiet_output(300);
     expect_clean_status("after the gaps");
+  endtask
+
+  // A pause of 1, 3 or 5 cycles between two slots makes the last write-backs
+  // of the first meet layer reads of the second in their banks, as the
+  // model's register-file study finds. W0 then leaves dirty entries, and R1
+  // and R2 drain two of them in one cycle. At this noise the APP values stay
+  // off the rails, so a CB that a drain loses changes the soft output. The
+  // second pass pauses 1 cycle before every slot, under random readies.
+  task automatic run_drains();
+    load_case("noisy", case_first, case_count);
+    watchdog_cycles = 30000;
+    start_run();
+    commit_targets(sector_taps[case_first]);
+    hole_pair = PAIRS_PER_POSITION - 1;
+    hole_lengths = '{1, 3, 5};
+    send_sector(case_first);
+
+    hole_lengths = '{1};
+    ready_mode = READY_RANDOM;
+    send_sector(case_first);
+    idle_samples(1);
+    hole_lengths.delete();
+    hole_pair = -1;
+    wait_output_done(8000);
+    ready_mode = READY_HIGH;
+    expect_quiet_output(300);
+    expect_clean_status("after the paused sectors");
   endtask
 
   // Sectors of 8 and 6 positions leave the APP ring at different offsets
@@ -1490,6 +1524,7 @@ module lawu_jdd_bench #(
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
       "reset_both": run_reset_both();
+      "drains": run_drains();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
