@@ -29,7 +29,7 @@ ROUTED := $(BUILD)/route/$(TOP).odb
 REPAIRED := $(BUILD)/eco/$(TOP).odb
 GDS := $(BUILD)/final/$(TOP).gds
 
-.PHONY: flow synth floorplan pdn scan place stitch cts grt route eco gds signoff early check-floorplan check-floorplan-bad check-chains FORCE
+.PHONY: flow synth floorplan pdn scan place stitch cts grt route eco gds signoff own-checks feed-points check-feed check-feed-bad routed-picture early check-floorplan check-floorplan-bad check-chains FORCE
 .PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12 picture
 flow: place
 synth: $(NETLIST)
@@ -113,8 +113,7 @@ $(ROUTED): $(BUILD)/route/inputs.sha256
 $(REPAIRED): $(BUILD)/eco/inputs.sha256
 	$(call layout,flow/eco.tcl) 2>&1 | tee $(@D)/eco.log
 
-# The GDS is the routed DEF with the standard cells' layouts; the SRAM models have none and keep their LEF
-# pins and outline.
+# The GDS is the routed DEF with the standard cells' layouts; the SRAM models have none and stay empty.
 LAYOUT_FILES = $(shell printf 'source $(SETTINGS)\nputs "[list $$tech_lef] $$cell_lefs"\n' | tclsh)
 CELL_GDS = $(shell printf 'source $(SETTINGS)\nforeach vt $$corner_vts { puts $$platform_dir/gds/asap7sc7p5t_28_$${vt}_220121a.gds }\n' | tclsh)
 $(GDS): $(BUILD)/final/inputs.sha256
@@ -125,9 +124,40 @@ $(GDS): $(BUILD)/final/inputs.sha256
 # SIGN-OFF
 # The full sign-off run on the routed design, in both modes and at every corner, with the project's own
 # checks after it. It needs most of the machine's memory at this size, hence four jobs.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 3
+OWN_CHECKS := check-routed check-routed-bad check-layout-report check-layout-report-bad scan-shift scan-shift-bad \
+  reset-x reset-x-bad check-feed check-feed-bad check-floorplan check-floorplan-bad check-chains
 signoff: $(GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full | tee build/signoff/full.log
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; echo "OWN CHECKS PASS: $(OWN_CHECKS)"
+
+# FEED POINTS
+# The sign-off configuration's feed points are written by scripts/feed_points.py from the power-grid DEF.
+# The check fails when a point has left its net's strap; the bad case moves one VDD point onto a VSS strap.
+FEED_ARGS := --pad 16 --pitch 40 --origin 13.4 8.2
+feed-points: $(GRID)
+	$(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) $(FEED_ARGS)
+
+check-feed: $(GRID)
+	$(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) --check $(SIGNOFF_CONFIG)
+
+check-feed-bad: $(GRID)
+	mkdir -p $(BUILD)/pdn/bad
+	$(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) --break-config $(SIGNOFF_CONFIG) $(BUILD)/pdn/bad/config.toml
+	! cmp -s $(SIGNOFF_CONFIG) $(BUILD)/pdn/bad/config.toml
+	! $(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) --check $(BUILD)/pdn/bad/config.toml
+
+# ROUTED PICTURE
+# doc/images/routed.png is drawn from the GDS by this target.
+routed-picture: $(GDS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/routed_picture.py -rd gds=$(GDS) \
+	  -rd lyp=$$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp -rd out=doc/images/routed.png -rd width=700
 
 # CHECKS
 early: $(PLACED)

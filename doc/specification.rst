@@ -519,10 +519,13 @@ that the synthesised standard cells and the macros fill 52% of the core.
 The macros are placed from the data flow:
 
 * The four APP banks stand in a column on the east edge, flush with the core,
-  with their pins facing west. Each CB bus of 224 bits runs only between the
+  with their pins facing west and 20 um between banks. Each bank has a pin on
+  every M4 track of its west edge, so the gaps let nets also come in from
+  above and below (run r06). Each CB bus of 224 bits runs only between the
   banks, the register file and the lanes, so those three sit side by side.
-* The register file's region lies against the banks' pin edge, 8 um away so
-  that the banks' hold buffers have room, over the height of the bank column.
+* The register file's region lies against the banks' pin edge, 12 um away so
+  that the banks' hold buffers and the nets into the pins have room, over the
+  height of the bank column.
   The lanes' region abuts it on the west and runs the full core height.
 * The check memory stands west of the lane band, mirrored so that its pins
   face east into it. The extrinsic memory stands below it in the same column,
@@ -533,25 +536,67 @@ The macros are placed from the data flow:
   and the output beats cross from this band to the lanes.
 
 Each region's width follows its unit's synthesised cell area at a density of
-50%. Every macro keeps a 2 um halo and 8 um free of other macros beside its pin
-edge.
+50%. Every macro keeps a 2 um halo and 12 um free of other macros beside its
+pin edge.
 
 Power
 ~~~~~
 
-M1 and M2 carry the rails. M5 (0.12 um every 5.4 um) and M6 (0.288 um every
-5.4 um) straps run over the core and cross the SRAMs' M4 supply pins. M7
-(0.544 um every 10.8 um), M8 and M9 (1.6 um every 21.6 um) form a mesh whose M8
-and M9 straps are the block's supply pins. The via arrays between M6 and M9
-use widened cut pitches so that they keep the cut spacing.
+M1 and M2 carry the rails. M5 (0.12 um) and M6 (0.288 um) straps run over the
+core every 2.7 um and cross the SRAMs' M4 supply pins. M7 (0.544 um every
+5.4 um), M8 and M9 (2.0 um every 10.8 um) form a mesh whose M8 and M9 straps
+are the block's supply pins. The via arrays between M6 and M9 use widened cut
+pitches so that they keep the cut spacing.
+
+The first grid (M5 and M6 every 5.4 um, M7 every 10.8 um, 1.6 um M8 and M9
+straps every 21.6 um) dropped 9.9% on VDD at the workload's 116 mW (run r07),
+with the drop spread over the whole stack. The pitches were halved and the
+top straps widened to the generator's limit of 2 um (run r08).
+
+Supply feed
+~~~~~~~~~~~
+
+The block takes both supplies from the SoC's flip-chip micro-bumps, which land
+on its M9 straps. We model them as a checkerboard of VDD and VSS bumps at a
+40 um pitch, each with a 16 um square pad. A bump site is moved in x onto the
+centre line of the nearest M9 strap of its net, and its pad then feeds the net
+at points 4 um apart along every strap of the net under it, as a pad lies on
+the straps over its whole width rather than at one point. The die holds 20
+bumps of each net. Bumps beyond our edge that feed the SoC mesh are left out,
+so the figure errs on the safe side.
+
+The sources in the sign-off configuration are written by
+``scripts/feed_points.py`` from the power-grid DEF (its command line heads the
+list), and must be written again whenever the die or the strap offsets
+change. The script's check mode rejects a list whose points have left their
+straps.
+
+The static drop on each rail must stay within 3% of the 0.7 V typical supply
+(21 mV), at the average power of the workload run between 2,000 and
+38,400 ns, while both sectors stream through every unit, with 2.5 mW for
+each SRAM.
 
 Clocking
 ~~~~~~~~
 
-``clk`` and ``s_axi_aclk`` enter on the north edge. Their trees are to be
-built on M4 to M7, with the SRAM clock pins on the register tree of ``clk``
-rather than on a tree of their own, so that the macros are clocked with the
-flops that feed them.
+``clk`` and ``s_axi_aclk`` enter on the north edge. Their trees are built from
+BUFx12 on M4 to M7, with the M5 wire resistance for estimates, and with the
+SRAM clock pins on the register tree of ``clk`` rather than on a tree of their
+own, so that the macros are clocked with the flops that feed them. Each SRAM
+clock pin joins the leaf net of the nearest flop that shared its clock net.
+
+Scan
+~~~~
+
+There are 16 chains, stitched by location after the first global placement
+with their ports on the south edge: chain 15 holds the 274 flops of
+``s_axi_aclk`` and chains 0 to 14 the rest, about 1,950 each. Once the tree is
+built, each chain keeps its flops but takes them leaf by leaf, so that
+neighbours in a chain share a clock leaf and need no hold buffers between
+them. No chain ends on a synchroniser's first stage. ``scan_en`` reaches every
+scan flop and every clock gate's test enable through a buffer tree, and each
+scan port has a buffer beside its pin. Every link inverts, since the scan flop
+has only an inverted output.
 
 Size
 ----

@@ -182,10 +182,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   dict for {leaf members} $leaves {
     lappend order {*}$members
   }
-  set last [lindex $order end]
-  if {[string match $sync_first_stage [$last getName]] && [llength $order] > 1} {
-    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  # The chain must not end on a synchroniser's first stage, so the last flop that is none moves to the end.
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match $sync_first_stage [[lindex $order $index] getName]]} break
   }
+  if {$index < 0} {
+    error "chain $chain holds only synchroniser first stages"
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   incr links_after [cross_leaf_links $order]
 
   foreach flop $flops {

@@ -42,13 +42,15 @@ timing_summary $stage/before_eco.txt
 
 # ECO
 # Setup, hold and limit misses on the extracted wires are mended in rounds of repair and incremental
-# routing; a round that makes timing worse is undone. The fill comes out first to give new cells room,
+# routing; a round that makes timing worse is undone. Sign-off's own extraction read hold up to 3 ps
+# worse and slew up to 25% higher than this one (run r07), hence the margins. The fill comes out first to give new cells room,
 # and the gaps are filled again with fillers alone, which carry only the rails and so cannot break a
 # spacing rule against the finished wires.
 remove_fillers
 lassign [split $signal_layers -] bottom_layer top_layer
-repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin 0 \
+repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $rules] \
+  -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin] \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 filler_placement $eco_fill_cells
 global_connect

@@ -49,7 +49,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $
 # Repairs move and add cells, so each is followed by legalisation and an incremental route of the nets
 # that moved. The congestion reports count gcells over the capacity that the reserve leaves; the route
 # still goes on where each of them has free tracks, which the router's own routability check decides.
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage/congestion_design.rpt

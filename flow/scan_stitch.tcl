@@ -101,10 +101,13 @@ proc port_net {name} {
 set report [open $stage/chains.txt w]
 dict for {chain members} $chains {
   set insts [lmap member $members { lindex $member 2 }]
-  set last [lindex $insts end]
-  if {[string match $sync_first_stage [$last getName]] && [llength $insts] > 1} {
-    set insts [lreplace $insts end-1 end $last [lindex $insts end-1]]
+  for {set index [expr {[llength $insts] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match $sync_first_stage [[lindex $insts $index] getName]]} break
   }
+  if {$index < 0} {
+    error "chain $chain holds only synchroniser first stages"
+  }
+  set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $insts {
     set si [$inst findITerm SI]

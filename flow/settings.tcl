@@ -61,6 +61,16 @@ set pin_layer_horizontal M4              ;# west pins
 set unit_prefixes {u_ingest u_det_first u_det_turbo u_ext_mem u_lanes u_chk_mem u_bank0 u_bank1 u_bank2 u_bank3
                    u_app_rf u_sched u_out u_regs u_regs_core u_reset_sync}
 
+# POWER GRID
+# Strap pitches, each a VDD and VSS pair, in um. The block draws about 116 mW on the workload (run r07),
+# some 2 W/mm2, and the static drop must stay within 3%. With 5.4 um on M5 and M6, 10.8 um on M7 and
+# 1.6 um straps at 21.6 um on M8 and M9 it was 9.9%.
+set grid_pitch_m5 2.7
+set grid_pitch_m6 2.7
+set grid_pitch_m7 5.4
+set grid_width_top 2.0                   ;# M8 and M9, the widest that the grid generator draws
+set grid_pitch_top 10.8
+
 # SCAN
 set scan_chains 16
 set scan_core_clock clk
@@ -102,6 +112,8 @@ set hold_margin 10                       ;# ps
 set route_adjustments {M2 0.4 M3 0.3 M4 0.25 M5-M7 0.15}
 # Rounds of repair on the extracted wires after detailed routing.
 set eco_rounds 3
+set eco_hold_margin 5                    ;# ps
+set eco_slew_margin 25                   ;# percent, slew and capacitance
 # Each Vt has its own implant, so fillers come in every Vt and the filler beside a cell takes its Vt.
 set fill_cells {}
 set eco_fill_cells {}

@@ -30,7 +30,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file of the kit")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", action="append", default=[], help="layouts of the standard cells")
-    parser.add_argument("--abstract", default="^$", help="cells that keep their LEF abstract, as a regular expression")
+    parser.add_argument("--abstract", default="^$", help="cells with no layout, left empty, as a regular expression")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -48,8 +48,7 @@ def main():
     used = {layout.cell(index).name: index for index in top.called_cells()}
 
     # CELL LAYOUTS
-    # Each cell that the DEF places is drawn from the cell layouts in place of its LEF abstract. The SRAM
-    # models have no layout and keep their pins and outline from LEF.
+    # Each cell that the DEF places is drawn from the cell layouts in place of its LEF abstract.
     lef_cells = placed_masters(args.def_path)
     drawn = set()
     for gds in args.gds:
@@ -65,13 +64,19 @@ def main():
     # CHECK
     abstract = re.compile(args.abstract)
     missing = sorted(name for name in lef_cells if name not in drawn and not abstract.search(name))
+
+    # The SRAM models have no layout, and their LEF puts supply stripes 24 nm from the signal pins, closer
+    # than M4 allows; the cells are left empty, as a model's place holder, and only the wires reach them.
+    for name in lef_cells:
+        if abstract.search(name) and name in used:
+            layout.cell(used[name]).clear()
     if missing:
         print("def_to_gds: cells without a layout: " + " ".join(missing[:20]), file=sys.stderr)
         return 1
 
     # WRITE
     layout.write(args.out)
-    print("def_to_gds: %s, top %s, %d cells drawn from layouts, %d abstract" %
+    print("def_to_gds: %s, top %s, %d cells drawn from layouts, %d left empty" %
           (args.out, top.name, len(drawn), len(lef_cells) - len(drawn)))
     return 0
 

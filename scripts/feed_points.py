@@ -109,6 +109,30 @@ def checkerboard(die, pitch, origin):
     return sites
 
 
+def pad_points(centre, pad, step, straps):
+    """Points every step um along the centre line of each strap that a square pad centred here covers."""
+    half = pad / 2
+    points = []
+    for x1, y1, x2, y2 in straps:
+        if x2 < centre[0] - half or x1 > centre[0] + half or y2 < centre[1] - half or y1 > centre[1] + half:
+            continue
+        if x2 - x1 <= y2 - y1:
+            x = (x1 + x2) / 2
+            if not centre[0] - half <= x <= centre[0] + half:
+                continue
+            low, high = max(y1, centre[1] - half), min(y2, centre[1] + half)
+            count = int((high - low) / step) + 1
+            points += [(x, low + index * step) for index in range(count)]
+        else:
+            y = (y1 + y2) / 2
+            if not centre[1] - half <= y <= centre[1] + half:
+                continue
+            low, high = max(x1, centre[0] - half), min(x2, centre[0] + half)
+            count = int((high - low) / step) + 1
+            points += [(low + index * step, y) for index in range(count)]
+    return points
+
+
 # CHECK
 
 def misplaced(points, wires):
@@ -160,9 +184,28 @@ def main():
     parser.add_argument("--layer", default=LAYER, help="strap layer that the bumps land on (%(default)s)")
     parser.add_argument("--max-snap", type=float, default=MAX_SNAP,
                         help="largest move from a bump site to a strap of its net, in um (%(default)s)")
+    parser.add_argument("--pad", type=float, default=0.0,
+                        help="side of a bump's square pad in um; 0 gives one point a bump (%(default)s)")
+    parser.add_argument("--pad-step", type=float, default=4.0,
+                        help="spacing of the points along each strap under a pad, in um (%(default)s)")
+    parser.add_argument("--break-config", nargs=2, metavar=("CONFIG", "COPY"),
+                        help="write a copy of CONFIG whose first VDD point is moved onto the first VSS point, and stop")
     parser.add_argument("--check", metavar="CONFIG",
                         help="check the [power] sources of this sign-off configuration against the DEF instead")
     args = parser.parse_args()
+    if args.break_config:
+        source, copy = args.break_config
+        text = open(source).read()
+        number = r"\[\"%s\", ([0-9.]+), ([0-9.]+)\]" % args.layer
+        vss = re.search(r"sources\.VSS = \[\s*" + number, text)
+        broken = re.sub(r"(sources\.VDD = \[\s*)" + number,
+                        lambda match: match.group(1) + '["%s", %s, %s]' % (args.layer, vss.group(1), vss.group(2)),
+                        text, count=1) if vss else text
+        if broken == text:
+            print("feed_points: no VDD and VSS points to swap in %s" % source, file=sys.stderr)
+            return 1
+        open(copy, "w").write(broken)
+        return 0
 
     try:
         die, wires = read_supply_wires(args.def_file)
@@ -194,7 +237,10 @@ def main():
             problems.append("no %s strap on %s within %.1f um of the bump site at (%.1f, %.1f); the nearest is %.1f um away"
                             % (net, args.layer, args.max_snap, site[0], site[1], distance))
             continue
-        chosen[net].append((args.layer, point))
+        if args.pad > 0:
+            chosen[net] += [(args.layer, spot) for spot in pad_points(point, args.pad, args.pad_step, straps)]
+        else:
+            chosen[net].append((args.layer, point))
     if not problems:
         problems = misplaced([(net, layer, point) for net in NETS for layer, point in chosen[net]], wires)
         problems += ["no bump site of %s falls on the die" % net for net in NETS if not chosen[net]]
@@ -206,9 +252,13 @@ def main():
     # Paths in the header are as given, so that a run from the project's root names them relative to it.
     command = " ".join(["scripts/feed_points.py"] + [re.sub(r"\s", "\\ ", word) for word in sys.argv[1:]])
     print("# Made by %s" % command)
+    bumps = {net: sum(1 for kind, _ in checkerboard(die, args.pitch, origin) if kind == net) for net in NETS}
     print("# Flip-chip bumps in a %.1f um checkerboard from (%.1f, %.1f) um, %d on VDD and %d on VSS,"
-          % (args.pitch, origin[0], origin[1], len(chosen["VDD"]), len(chosen["VSS"])))
+          % (args.pitch, origin[0], origin[1], bumps["VDD"], bumps["VSS"]))
     print("# each moved onto the centre line of the nearest %s strap of its net." % args.layer)
+    if args.pad > 0:
+        print("# Each bump feeds its net at points %.1f um apart along every strap of the net under its %.1f um pad."
+              % (args.pad_step, args.pad))
     for net in NETS:
         print(toml_array(net, chosen[net]))
     return 0

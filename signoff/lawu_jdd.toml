@@ -12,18 +12,61 @@ gds = "build/flow/final/lawu_jdd.gds"
 workload = "test=workload"
 from_ns = 2000
 to_ns = 38400
-# Made by scripts/feed_points.py build/flow/pdn/lawu_jdd.def
-# Flip-chip bumps in a 50.0 um checkerboard from (25.0, 25.0) um, 12 on VDD and 12 on VSS,
+# Made by scripts/feed_points.py build/flow/pdn/lawu_jdd.def --pad 16 --pitch 40 --origin 13.4 8.2
+# Flip-chip bumps in a 40.0 um checkerboard from (13.4, 8.2) um, 20 on VDD and 20 on VSS,
 # each moved onto the centre line of the nearest M9 strap of its net.
+# Each bump feeds its net at points 4.0 um apart along every strap of the net under its 16.0 um pad.
 sources.VDD = [
-  ["M9", 31.760, 25.000], ["M9", 118.160, 25.000], ["M9", 74.960, 75.000], ["M9", 182.960, 75.000],
-  ["M9", 31.760, 125.000], ["M9", 118.160, 125.000], ["M9", 74.960, 175.000], ["M9", 182.960, 175.000],
-  ["M9", 31.760, 225.000], ["M9", 118.160, 225.000], ["M9", 74.960, 275.000], ["M9", 182.960, 275.000],
+  ["M9", 10.560, 2.151], ["M9", 10.560, 6.151], ["M9", 10.560, 10.151], ["M9", 10.560, 14.151],
+  ["M9", 96.960, 2.151], ["M9", 96.960, 6.151], ["M9", 96.960, 10.151], ["M9", 96.960, 14.151],
+  ["M9", 172.560, 2.151], ["M9", 172.560, 6.151], ["M9", 172.560, 10.151], ["M9", 172.560, 14.151],
+  ["M9", 53.760, 40.200], ["M9", 53.760, 44.200], ["M9", 53.760, 48.200], ["M9", 53.760, 52.200],
+  ["M9", 53.760, 56.200], ["M9", 129.360, 40.200], ["M9", 129.360, 44.200], ["M9", 129.360, 48.200],
+  ["M9", 129.360, 52.200], ["M9", 129.360, 56.200], ["M9", 10.560, 80.200], ["M9", 10.560, 84.200],
+  ["M9", 10.560, 88.200], ["M9", 10.560, 92.200], ["M9", 10.560, 96.200], ["M9", 96.960, 80.200],
+  ["M9", 96.960, 84.200], ["M9", 96.960, 88.200], ["M9", 96.960, 92.200], ["M9", 96.960, 96.200],
+  ["M9", 172.560, 80.200], ["M9", 172.560, 84.200], ["M9", 172.560, 88.200], ["M9", 172.560, 92.200],
+  ["M9", 172.560, 96.200], ["M9", 53.760, 120.200], ["M9", 53.760, 124.200], ["M9", 53.760, 128.200],
+  ["M9", 53.760, 132.200], ["M9", 53.760, 136.200], ["M9", 129.360, 120.200], ["M9", 129.360, 124.200],
+  ["M9", 129.360, 128.200], ["M9", 129.360, 132.200], ["M9", 129.360, 136.200], ["M9", 10.560, 160.200],
+  ["M9", 10.560, 164.200], ["M9", 10.560, 168.200], ["M9", 10.560, 172.200], ["M9", 10.560, 176.200],
+  ["M9", 96.960, 160.200], ["M9", 96.960, 164.200], ["M9", 96.960, 168.200], ["M9", 96.960, 172.200],
+  ["M9", 96.960, 176.200], ["M9", 172.560, 160.200], ["M9", 172.560, 164.200], ["M9", 172.560, 168.200],
+  ["M9", 172.560, 172.200], ["M9", 172.560, 176.200], ["M9", 53.760, 200.200], ["M9", 53.760, 204.200],
+  ["M9", 53.760, 208.200], ["M9", 53.760, 212.200], ["M9", 53.760, 216.200], ["M9", 129.360, 200.200],
+  ["M9", 129.360, 204.200], ["M9", 129.360, 208.200], ["M9", 129.360, 212.200], ["M9", 129.360, 216.200],
+  ["M9", 10.560, 240.200], ["M9", 10.560, 244.200], ["M9", 10.560, 248.200], ["M9", 10.560, 252.200],
+  ["M9", 10.560, 256.200], ["M9", 96.960, 240.200], ["M9", 96.960, 244.200], ["M9", 96.960, 248.200],
+  ["M9", 96.960, 252.200], ["M9", 96.960, 256.200], ["M9", 172.560, 240.200], ["M9", 172.560, 244.200],
+  ["M9", 172.560, 248.200], ["M9", 172.560, 252.200], ["M9", 172.560, 256.200], ["M9", 53.760, 280.200],
+  ["M9", 53.760, 284.200], ["M9", 53.760, 288.200], ["M9", 53.760, 292.200], ["M9", 129.360, 280.200],
+  ["M9", 129.360, 284.200], ["M9", 129.360, 288.200], ["M9", 129.360, 292.200],
 ]
 sources.VSS = [
-  ["M9", 72.360, 25.000], ["M9", 180.360, 25.000], ["M9", 29.160, 75.000], ["M9", 115.560, 75.000],
-  ["M9", 72.360, 125.000], ["M9", 180.360, 125.000], ["M9", 29.160, 175.000], ["M9", 115.560, 175.000],
-  ["M9", 72.360, 225.000], ["M9", 180.360, 225.000], ["M9", 29.160, 275.000], ["M9", 115.560, 275.000],
+  ["M9", 50.760, 2.151], ["M9", 50.760, 6.151], ["M9", 50.760, 10.151], ["M9", 50.760, 14.151],
+  ["M9", 137.160, 2.151], ["M9", 137.160, 6.151], ["M9", 137.160, 10.151], ["M9", 137.160, 14.151],
+  ["M9", 18.360, 40.200], ["M9", 18.360, 44.200], ["M9", 18.360, 48.200], ["M9", 18.360, 52.200],
+  ["M9", 18.360, 56.200], ["M9", 93.960, 40.200], ["M9", 93.960, 44.200], ["M9", 93.960, 48.200],
+  ["M9", 93.960, 52.200], ["M9", 93.960, 56.200], ["M9", 169.560, 40.200], ["M9", 169.560, 44.200],
+  ["M9", 169.560, 48.200], ["M9", 169.560, 52.200], ["M9", 169.560, 56.200], ["M9", 50.760, 80.200],
+  ["M9", 50.760, 84.200], ["M9", 50.760, 88.200], ["M9", 50.760, 92.200], ["M9", 50.760, 96.200],
+  ["M9", 137.160, 80.200], ["M9", 137.160, 84.200], ["M9", 137.160, 88.200], ["M9", 137.160, 92.200],
+  ["M9", 137.160, 96.200], ["M9", 18.360, 120.200], ["M9", 18.360, 124.200], ["M9", 18.360, 128.200],
+  ["M9", 18.360, 132.200], ["M9", 18.360, 136.200], ["M9", 93.960, 120.200], ["M9", 93.960, 124.200],
+  ["M9", 93.960, 128.200], ["M9", 93.960, 132.200], ["M9", 93.960, 136.200], ["M9", 169.560, 120.200],
+  ["M9", 169.560, 124.200], ["M9", 169.560, 128.200], ["M9", 169.560, 132.200], ["M9", 169.560, 136.200],
+  ["M9", 50.760, 160.200], ["M9", 50.760, 164.200], ["M9", 50.760, 168.200], ["M9", 50.760, 172.200],
+  ["M9", 50.760, 176.200], ["M9", 137.160, 160.200], ["M9", 137.160, 164.200], ["M9", 137.160, 168.200],
+  ["M9", 137.160, 172.200], ["M9", 137.160, 176.200], ["M9", 18.360, 200.200], ["M9", 18.360, 204.200],
+  ["M9", 18.360, 208.200], ["M9", 18.360, 212.200], ["M9", 18.360, 216.200], ["M9", 93.960, 200.200],
+  ["M9", 93.960, 204.200], ["M9", 93.960, 208.200], ["M9", 93.960, 212.200], ["M9", 93.960, 216.200],
+  ["M9", 169.560, 200.200], ["M9", 169.560, 204.200], ["M9", 169.560, 208.200], ["M9", 169.560, 212.200],
+  ["M9", 169.560, 216.200], ["M9", 50.760, 240.200], ["M9", 50.760, 244.200], ["M9", 50.760, 248.200],
+  ["M9", 50.760, 252.200], ["M9", 50.760, 256.200], ["M9", 137.160, 240.200], ["M9", 137.160, 244.200],
+  ["M9", 137.160, 248.200], ["M9", 137.160, 252.200], ["M9", 137.160, 256.200], ["M9", 18.360, 280.200],
+  ["M9", 18.360, 284.200], ["M9", 18.360, 288.200], ["M9", 18.360, 292.200], ["M9", 93.960, 280.200],
+  ["M9", 93.960, 284.200], ["M9", 93.960, 288.200], ["M9", 93.960, 292.200], ["M9", 169.560, 280.200],
+  ["M9", 169.560, 284.200], ["M9", 169.560, 288.200], ["M9", 169.560, 292.200],
 ]
 
 [[mode]]
