@@ -242,7 +242,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests/model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make, in this order, and the first failure ends the run.
