@@ -616,3 +616,12 @@ rest 2,284. ASAP7's scan flops have an inverting output only, and registers
 keep their polarity for the equivalence proof, so 31,212 of the placed cells
 (a quarter) are inverters, most of them behind flops. No unit is padded or cut
 to meet the mission's figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``598c974``, the last RTL change (one clock gate
+for the Q delay line, called for by the hold repair of run r05). Runs r06 to
+r08 took it to a routed block without a further change. From here on, an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded with that reason in its commit and in the run that follows it.

@@ -68,3 +68,33 @@ until a clock tree is built. Overflow and DRC count are for routed runs.
      -
      - utilisation 61.7%, 18,559 hold buffers
      - r05_clock_tree.rst
+   * - r06
+     - ``598c974``
+     - global route
+     - -7.5 (estimate)
+     -
+     - +10.0
+     - 196 tracks over the reserve, none short
+     -
+     - 7,111 hold buffers
+     - r06_global_route.rst
+   * - r07
+     - ``160ec0f`` (working tree)
+     - detailed route, ECO, trial sign-off
+     - met (sign-off)
+     -
+     - -2.6 (FF)
+     - 0 short
+     - 0 router, 20 M4.S.2
+     - IR 9.9%, 116 mW
+     - r07_first_route.rst
+   * - r08
+     - ``6f5b517``
+     - full sign-off
+     - +18.1
+     - 0
+     - -11.5 (FF)
+     - 0 short
+     - 0
+     - IR within 3%, 144 mW
+     - r08_signoff.rst
