@@ -53,6 +53,12 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 30.0]
@@ -66,3 +72,13 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_bits_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 55700
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.595
+max = 1.605
