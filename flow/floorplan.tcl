@@ -20,7 +20,9 @@ check_constraints $async_resets
 source $platform_dir/setRC.tcl
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the planned utilization, 1.6 times as tall as wide.
+# The die is 1.6 times as tall as it is wide. Its core holds the synthesized cells and the macros at the
+# planned utilization, and the margins lie between the two, so the die's width is solved from
+# (width - 2 margin) (1.6 width - 2 margin) = core area and then snapped to the site and row grid.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -37,21 +39,25 @@ foreach inst [$block getInsts] {
 set site_width 0.054
 set row_height 0.270
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($aspect_ratio * $core_width / $row_height)}]
+set linear [expr {2.0 * $core_margin * (1.0 + $aspect_ratio)}]
+set constant [expr {4.0 * $core_margin * $core_margin - $core_area}]
+set die_width [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect_ratio * $constant)) / (2.0 * $aspect_ratio)}]
+set core_width [expr {$site_width * round(($die_width - 2.0 * $core_margin) / $site_width)}]
+set die_width [expr {$core_width + 2.0 * $core_margin}]
+set core_height [expr {$row_height * round(($aspect_ratio * $die_width - 2.0 * $core_margin) / $row_height)}]
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-set die_width [expr {$core_right + $core_margin}]
 set die_height [expr {$core_top + $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%, die %.3f x %.3f um, %.4f:1" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $die_width $die_height [expr {$die_height / $die_width}]]
 
 # MACROS
 proc macros_of {master_name {pattern *}} {

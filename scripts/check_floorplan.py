@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 UTILIZATION_TOLERANCE = 0.005
-ASPECT_TOLERANCE = 0.02
+ASPECT_TOLERANCE = 0.003
 INGEST_INSET_MAX = 10.0
 TOP_SIGNAL_LAYER = 7
 SLVT_SHARE_MAX = 0.32
@@ -225,10 +225,12 @@ def run_checks(settings, pin_rows, floorplan, placed, masters, report):
     report.check(abs(utilization - settings["core_utilization"]) <= UTILIZATION_TOLERANCE,
                  "utilization %.2f%% at the floorplan (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), target %.0f%%"
                  % (100 * utilization, cell_area, macro_area, core_width, core_height, 100 * settings["core_utilization"]))
-    aspect = core_height / core_width
+    die = placed["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_height / die_width
     report.check(abs(aspect / settings["aspect_ratio"] - 1) <= ASPECT_TOLERANCE and settings["aspect_ratio"] > 1,
-                 "core is %.3f times as tall as wide, target %.2f within %.0f%%"
-                 % (aspect, settings["aspect_ratio"], 100 * ASPECT_TOLERANCE))
+                 "die is %.4f times as tall as wide (%.3f x %.3f um), target %.2f within %.1f%%"
+                 % (aspect, die_width, die_height, settings["aspect_ratio"], 100 * ASPECT_TOLERANCE))
 
     # macros
     macros = {name: component for name, component in placed["components"].items()
