@@ -57,3 +57,39 @@ proc check_supplies {} {
     error "$open supply pins are not connected"
   }
 }
+
+# PARASITICS
+# Routed wires are extracted the way sign-off extracts them: one model of the platform's rules and the
+# platform's resistance for every cut. The timer sees an extraction only through a SPEF, which is then read
+# for each corner. The constraints are read again after it, because the port budgets take a reference
+# register at the mean clock arrival when they are read, and without wires that choice is off by tens of ps.
+proc apply_cut_resistance {} {
+  global cut_resistance
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
+proc write_signoff_spef {spef} {
+  global platform_dir
+  apply_cut_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+proc read_corner_spef {spef corners} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  read_constraints $::env(FLOW_SDC)
+}
+
+# SCAN ENABLE
+# Both modes hold scan_en by case analysis, so the timer carries no slew on its buffer tree, while sign-off
+# still holds every pin of that tree to the slew limit (368 ps against 320 at SS in run r09). Repairs run
+# with the enable free, so that they size its tree.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}

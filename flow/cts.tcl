@@ -24,8 +24,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SRAM CLOCK PINS
 # Left on their nets, the SRAMs get a macro tree of their own that clocks them well ahead of the flops
-# beside them. Their clock pins are taken off before the tree is built and each is put back on the leaf
-# net of the nearest flop that shared its clock net.
+# beside them. Their clock pins are taken off before the tree is built. Each then gets a buffer of its own,
+# fed from the net that feeds the leaf buffer of the nearest flop that shared its clock net, so the SRAM is
+# clocked with its flops. On the leaf net itself, the 25 fF of an SRAM clock pin (two on a register file)
+# slowed that leaf's edges to 80 ps at the typical corner (run r08).
 set block [ord::get_db_block]
 
 proc pin_center {iterm} {
@@ -55,9 +57,14 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $detached] / 2}] SRAM clock pins taken off their nets"
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew
+# Clock gates may be copied, so that a gate with thousands of flops behind it (5,290 on the Q delay line)
+# drives several branches near its flops rather than one deep branch that ends late. The copies share the
+# gate's enable and clock, and the equivalence check proves them.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew -clone_clock_gates
 
 set report [open $stage/sram_clocks.txt w]
+set clock_buffer_master [[ord::get_db] findMaster $clock_buffer]
+set sram_buffers 0
 foreach {iterm flops} $detached {
   lassign [pin_center $iterm] x y
   set best ""
@@ -70,12 +77,28 @@ foreach {iterm flops} $detached {
     }
   }
   set leaf [$nearest getNet]
-  $iterm connect $leaf
-  puts $report [format "%-40s %-8s on %-40s beside %s, %.1f um" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$leaf getName] [[$nearest getInst] getName] \
+  set feed $leaf
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set name "clkbuf_sram_[incr sram_buffers]"
+  set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+  $buffer setLocation [expr {max([[$block getCoreArea] xMin], $x - [$clock_buffer_master getWidth])}] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_sram_$sram_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set_dont_touch [get_cells $name]
+  puts $report [format "%-40s %-8s by %-16s from %-40s beside %s, %.1f um" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $name [$feed getName] [[$nearest getInst] getName] \
     [expr {double($best) / [$block getDbUnitsPerMicron]}]]
 }
 close $report
+puts "cts: $sram_buffers SRAM clock buffers"
 
 # CHAIN ORDER
 # Chains were stitched by location before the tree existed, so a link often joins flops on two leaf nets
@@ -232,8 +255,8 @@ puts "cts: links across leaves $links_before before, $links_after after; $remove
 # CONSTRAINTS
 # Port budgets count from the registers' mean clock arrival once the tree stands.
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
+read_constraints $::env(FLOW_SDC)
 file delete $stage/tree.txt
 foreach corner {slow fast} {
   report_clock_latency -scenes $corner -digits 1 >> $stage/tree.txt

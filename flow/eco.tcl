@@ -15,17 +15,17 @@ foreach lib $fast_lib_files {
 }
 read_db $build/route/$design_top.odb
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # The platform leaves M8 and M9 without resistance; these values are the extraction rules'.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+apply_cut_resistance
 
 # TIMING ON THE ROUTED WIRES
+read_corner_spef $build/route/$design_top.spef {slow fast}
 set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
 proc timing_summary {file} {
   report_wns > $file
   report_tns >> $file
@@ -42,14 +42,16 @@ timing_summary $stage/before_eco.txt
 
 # ECO
 # Setup, hold and limit misses on the extracted wires are mended in rounds of repair and incremental
-# routing; a round that makes timing worse is undone. Sign-off's own extraction read hold up to 3 ps
-# worse and slew up to 25% higher than this one (run r07), hence the margins. The fill comes out first to give new cells room,
-# and the gaps are filled again with fillers alone, which carry only the rails and so cannot break a
-# spacing rule against the finished wires.
+# routing; a round that makes timing worse is undone. Every net is extracted exactly in each round, as
+# sign-off extracts it. This session's two corners and the router's extraction read hold a few ps better
+# than sign-off's session of one corner (run r09), hence the hold margin. The fill comes out first to give
+# new cells room, and the gaps are filled again with fillers alone, which carry only the rails and so
+# cannot break a spacing rule against the finished wires.
+free_scan_enable
 remove_fillers
 lassign [split $signal_layers -] bottom_layer top_layer
 repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $rules] \
+  -extract_args [list -ext_model_file $rules -exact] \
   -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin] \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 filler_placement $eco_fill_cells
@@ -57,8 +59,20 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# SAVE
+# The database and DEF are written before the last extraction, which would drop the router's patches.
+set wiring_faults [check_wiring]
+puts "eco: $wiring_faults wiring faults"
+write_db $stage/$design_top.odb
+write_def $stage/$design_top.def
+write_verilog $stage/$design_top.v
+if {$wiring_faults} {
+  error "$wiring_faults wiring faults on the routed design"
+}
+
 # REPORT
-extract_parasitics -ext_model_file $rules
+write_signoff_spef $stage/$design_top.spef
+read_corner_spef $stage/$design_top.spef {slow fast}
 timing_summary $stage/timing.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $stage/paths.txt
 foreach corner {slow fast} {
@@ -66,18 +80,7 @@ foreach corner {slow fast} {
 }
 report_design_area >> $stage/timing.txt
 check_antennas -report_file $stage/antenna.txt
-set wiring_faults [check_wiring]
-puts "eco: $wiring_faults wiring faults"
 report_wns
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-
-# SAVE
-# The database and DEF are written before any later extraction, which would drop the router's patches.
-write_db $stage/$design_top.odb
-write_def $stage/$design_top.def
-write_verilog $stage/$design_top.v
-if {$wiring_faults} {
-  error "$wiring_faults wiring faults on the routed design"
-}

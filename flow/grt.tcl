@@ -39,6 +39,9 @@ set overflow [route_overflow $stage/congestion.rpt]
 puts "grt: $overflow gcells over the capacity left after the reserve, after the first route"
 
 estimate_parasitics -global_routing
+# Read again on the routed estimate, so the port budgets' reference register sits at the mean arrival.
+read_constraints $::env(FLOW_SDC)
+free_scan_enable
 report_wns > $stage/before_repair.txt
 report_tns >> $stage/before_repair.txt
 report_worst_slack -max >> $stage/before_repair.txt

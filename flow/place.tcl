@@ -25,6 +25,7 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 buffer_ports -buffer_cell $port_buffer_master
 # scan_en and the reset synchronisers' outputs reach thousands of pins, so they get buffer trees here.
 estimate_parasitics -placement
+free_scan_enable
 repair_design
 repair_tie_fanout [join $tie_low /]
 repair_tie_fanout [join $tie_high /]

@@ -32,3 +32,7 @@ check_antennas -report_file $stage/antenna.txt
 # SAVE
 write_db $stage/$design_top.odb
 write_def $stage/$design_top.def
+
+# PARASITICS
+# The ECO stage reads these before its constraints.
+write_signoff_spef $stage/$design_top.spef

@@ -43,7 +43,7 @@ set port_buffer_master BUFx4_ASAP7_75t_R
 # FLOORPLAN
 set site asap7sc7p5t
 set core_utilization 0.52
-set aspect_ratio 1.6                     ;# height over width
+set aspect_ratio 1.6                     ;# die height over die width
 set core_margin 2.16                     ;# die edge to core, in um
 set macro_halo 2.0                       ;# keep-out round every macro, in um
 set pin_edge_channel 10.0                ;# extra room at a macro's pin edge for hold buffers, in um
@@ -101,8 +101,8 @@ foreach master $macro_masters {
 }
 set clock_buffer BUFx12_ASAP7_75t_R
 set clock_wire_layer M5                  ;# 19 ohm/um, against the platform's 51 for clock wires
-# The skew limit counts the tree builder's reserve for routing. At 40 ps the tree came out no better
-# and hold repair needed a fifth more buffers.
+# The skew limit counts the tree builder's reserve for routing (about 30 ps). With copied clock gates the
+# tree came out at 70 ps; a limit of 40 ps made it 81 ps and 90 ps later, for 5% fewer hold buffers (run r09).
 set clock_max_skew 80                    ;# ps
 set hold_margin 10                       ;# ps
 
@@ -114,6 +114,8 @@ set route_adjustments {M2 0.4 M3 0.3 M4 0.25 M5-M7 0.15}
 set eco_rounds 3
 set eco_hold_margin 5                    ;# ps
 set eco_slew_margin 25                   ;# percent, slew and capacitance
+# Resistance of one cut, in ohms, from the platform's wire values; sign-off's extraction uses the same.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 # Each Vt has its own implant, so fillers come in every Vt and the filler beside a cell takes its Vt.
 set fill_cells {}
 set eco_fill_cells {}
