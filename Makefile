@@ -29,7 +29,9 @@ ROUTED := $(BUILD)/route/$(TOP).odb
 REPAIRED := $(BUILD)/eco/$(TOP).odb
 GDS := $(BUILD)/final/$(TOP).gds
 
-.PHONY: flow synth floorplan pdn scan place stitch cts grt route eco gds signoff own-checks feed-points check-feed check-feed-bad routed-picture early check-floorplan check-floorplan-bad check-chains FORCE
+include views.mk
+
+.PHONY: flow synth floorplan pdn scan place stitch cts grt route eco gds signoff own-checks feed-points check-feed check-feed-bad block-picture routed-picture early check-floorplan check-floorplan-bad check-chains FORCE
 .PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12 picture
 flow: place
 synth: $(NETLIST)
@@ -123,13 +125,23 @@ $(GDS): $(BUILD)/final/inputs.sha256
 
 # SIGN-OFF
 # The full sign-off run on the routed design, in both modes and at every corner, with the project's own
-# checks after it. It needs most of the machine's memory at this size, hence four jobs.
+# checks after it. The own checks run whatever the verdict, so one run shows every miss, and the target
+# fails if either does. The layout report then times the design on sign-off's own parasitics, so that both
+# read the same slack. The run writes its figures to runs/signoff.csv. It needs most of the machine's
+# memory at this size, hence three jobs.
 SIGNOFF_JOBS ?= 3
+SIGNOFF_ARGS ?= --record
 OWN_CHECKS := check-routed check-routed-bad check-layout-report check-layout-report-bad scan-shift scan-shift-bad \
-  reset-x reset-x-bad check-feed check-feed-bad check-floorplan check-floorplan-bad check-chains
+  reset-x reset-x-bad check-feed check-feed-bad check-floorplan check-floorplan-bad check-chains \
+  check-lef check-lef-bad check-liberty check-liberty-bad
 signoff: $(GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full | tee build/signoff/full.log
-	$(MAKE) --no-print-directory own-checks
+	@mkdir -p build/signoff; status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full | tee build/signoff/full.log \
+	  || status=1; \
+	spef=build/signoff/full/parasitics/SS.spef; \
+	if [ -s $$spef ]; then rm -f $(LAYOUT_REPORT); export LAYOUT_SPEF=$$spef; fi; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	tail -n 1 build/signoff/full.log; exit $$status
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -152,6 +164,12 @@ check-feed-bad: $(GRID)
 	$(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) --break-config $(SIGNOFF_CONFIG) $(BUILD)/pdn/bad/config.toml
 	! cmp -s $(SIGNOFF_CONFIG) $(BUILD)/pdn/bad/config.toml
 	! $(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) --check $(BUILD)/pdn/bad/config.toml
+
+# BLOCK PICTURE
+# doc/images/block.png shows the routed block's macros, unit regions and pins, drawn from the repaired DEF.
+block-picture: $(REPAIRED)
+	$${PYTHON_EXE:-python3} scripts/block_picture.py --settings $(SETTINGS) --def $(REPAIRED:.odb=.def) \
+	  --out doc/images/block.png
 
 # ROUTED PICTURE
 # doc/images/routed.png is drawn from the GDS by this target.
@@ -212,22 +230,31 @@ check-routed-bad: $(REPAIRED)
 	done
 	rm $(BUILD)/eco/broken.def
 
-# Writes clock_trees.txt and app_rf.txt. Parasitics come from LAYOUT_SPEF when it is set.
-$(LAYOUT_REPORT): $(REPAIRED) flow/report_layout.tcl $(SETTINGS) $(SDC)
+# Writes clock_trees.txt and app_rf.txt. Each corner is timed in a session of its own, as sign-off times
+# it, with the parasitics of LAYOUT_SPEF (by default the ECO stage's SPEF); a last session gathers them.
+$(LAYOUT_REPORT): $(REPAIRED) flow/report_layout.tcl $(SETTINGS) $(SDC) $(RTL_FILES)
 	mkdir -p $(@D)
-	LAYOUT_DB=$(REPAIRED) $(call layout,flow/report_layout.tcl) 2>&1 | tee $(@D)/report_layout.log
+	export LAYOUT_DB=$(REPAIRED) LAYOUT_SPEF=$${LAYOUT_SPEF:-$(REPAIRED:.odb=.spef)}; \
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(call layout,flow/report_layout.tcl) > $(@D)/report_layout_$$corner.log 2>&1 || \
+	    { tail -n 20 $(@D)/report_layout_$$corner.log; exit 1; }; \
+	done; \
+	$(call layout,flow/report_layout.tcl) 2>&1 | tee $(@D)/report_layout.log
 
 check-layout-report: $(LAYOUT_REPORT)
 	$(PYTHON) scripts/check_layout_report.py --settings $(SETTINGS) --reports $(BUILD)/report --clocks $(CLOCKS)
 
-# A copy of the reports gets an unreadable line, the register-file area removed, no buffers on s_axi_aclk,
-# 999 ps of skew on clk and a negative slack on one register-file port. Each fault must be reported.
+# A copy of the reports gets an unreadable line in each, the register-file area and the design slack
+# removed, no buffers on s_axi_aclk, 999 ps of skew on clk, the regions apart, one port without a row and
+# another without a timed path, and negative setup and hold slack on two ports. Each fault must be reported.
 check-layout-report-bad: $(LAYOUT_REPORT)
 	$(PYTHON) scripts/check_layout_report.py --break-reports $(BUILD)/report $(BUILD)/report/broken
 	! $(PYTHON) scripts/check_layout_report.py --settings $(SETTINGS) --reports $(BUILD)/report/broken \
 	  --clocks $(CLOCKS) > $(BUILD)/report/broken.txt
-	for fault in 'every line of clock_trees.txt' 'section REGISTER FILE AREA' 's_axi_aclk has a tree' \
-	             'clk at slow' 'setup slack -5.0'; do \
+	for fault in 'every line of clock_trees.txt' 'every line of app_rf.txt' 'section REGISTER FILE AREA' \
+	             'section DESIGN SLACK' 's_axi_aclk has a tree' 'clk at SS' 'lanes abuts app_rf' \
+	             'port R2 is reported' 'port R0 has timed paths' 'W0 setup slack at SS -5.0' \
+	             'W1 hold slack at FF -13.2'; do \
 	  grep -q "^FAIL  .*$$fault" $(BUILD)/report/broken.txt || { echo "not caught: $$fault"; exit 1; }; \
 	done
 

@@ -6,7 +6,8 @@ import shutil
 import subprocess
 import sys
 
-CORNERS = ("slow", "fast")
+CORNERS = ("SS", "TT", "FF")
+RF_PORTS = ("W0", "W1", "R0", "R1", "R2")
 NUMBER = r"-?\d+(?:\.\d+)?"
 VALUE = r"(?:%s|none)" % NUMBER
 NAME = r"[^\s]+"
@@ -19,9 +20,17 @@ FILES = {
     ],
     "app_rf.txt": [
         ("SOURCE", None, r"(database|parasitics) (.+)"),
-        ("REGISTER FILE AREA", ["cells", "area_um2"], r"(\d+) +(%s)" % NUMBER),
-        ("REGISTER FILE PORTS (ps)", ["port", "pins", "setup", "hold", "worst_setup_pin", "worst_hold_pin"],
-         r"((?:in|out):%s) +(\d+) +(%s) +(%s) +(%s) +(%s)" % (NAME, VALUE, VALUE, NAME, NAME)),
+        ("REGISTER FILE AREA", ["cells", "area_um2", "scan_flops", "scan_pct", "muxes", "mux_pct"],
+         r"(\d+) +(%s) +(\d+) +(%s) +(\d+) +(%s)" % (NUMBER, NUMBER, NUMBER)),
+        ("REGIONS (um)", ["region", "x0", "y0", "x1", "y1"],
+         r"(%s) +(%s) +(%s) +(%s) +(%s)" % (NAME, NUMBER, NUMBER, NUMBER, NUMBER)),
+        ("ABUTMENT (um)", ["region", "beside", "edge", "shared"], r"(%s) +(%s) +(north|south|east|west) +(%s)"
+         % (NAME, NAME, NUMBER)),
+        ("REGISTER FILE PORTS (ps)", ["port", "from", "to", "shared", "setup_SS", "hold_SS", "hold_FF",
+                                      "worst_setup_pin_SS", "worst_hold_pin_SS", "worst_hold_pin_FF"],
+         r"(%s) +(\d+) +(\d+) +(\d+) +(%s) +(%s) +(%s) +(%s) +(%s) +(%s)"
+         % (NAME, VALUE, VALUE, VALUE, NAME, NAME, NAME)),
+        ("DESIGN SLACK (ps)", ["corner", "setup", "hold"], r"(%s) +(%s) +(%s)" % (NAME, NUMBER, NUMBER)),
     ],
 }
 
@@ -104,17 +113,43 @@ def check_clocks(found, clocks, skew_bound, report):
 
 
 def check_register_file(found, report):
-    for cells, area in found.get("REGISTER FILE AREA", []):
-        report.check(int(cells) > 0, "register file: %s cells, %s um2" % (cells, area))
-    for port, pins, setup, hold, setup_pin, hold_pin in found.get("REGISTER FILE PORTS (ps)", []):
-        if value(setup) is None or value(hold) is None:
-            report.check(False, "register-file port %s has timed paths (%s pins, setup %s, hold %s)"
-                         % (port, pins, setup, hold))
+    for cells, area, scan_flops, scan_pct, muxes, mux_pct in found.get("REGISTER FILE AREA", []):
+        report.check(int(cells) > 0 and float(area) > 0, "register file: %s cells, %s um2, scan flops %s (%s%%), "
+                     "write multiplexers %s (%s%%)" % (cells, area, scan_flops, scan_pct, muxes, mux_pct))
+
+    regions = {row[0]: [float(field) for field in row[1:]] for row in found.get("REGIONS (um)", [])}
+    for name in ("app_rf", "lanes"):
+        box = regions.get(name)
+        report.check(box is not None and box[2] > box[0] and box[3] > box[1],
+                     "region %s: %s" % (name, "not reported" if box is None else "%.3f %.3f %.3f %.3f" % tuple(box)))
+    abutting = {(row[0], row[1], row[2]): float(row[3]) for row in found.get("ABUTMENT (um)", [])}
+    shared = abutting.get(("app_rf", "lanes", "west"))
+    report.check(shared is not None and shared > 0, "region lanes abuts app_rf on its west edge (%s um shared)"
+                 % ("not reported" if shared is None else "%.3f" % shared))
+
+    rows = {row[0]: row for row in found.get("REGISTER FILE PORTS (ps)", [])}
+    for port in RF_PORTS:
+        if port not in rows:
+            report.check(False, "register-file port %s is reported" % port)
+    for port, row in sorted(rows.items()):
+        upstream, downstream, shared = row[1:4]
+        setup, hold, fast_hold = (value(field) for field in row[4:7])
+        setup_pin, hold_pin, fast_hold_pin = row[7:10]
+        if None in (setup, hold, fast_hold):
+            report.check(False, "register-file port %s has timed paths (setup %s, hold %s at SS and %s at FF)"
+                         % (port, row[4], row[5], row[6]))
             continue
-        report.check(value(setup) >= 0, "register-file port %s setup slack %s ps (%s pins, worst at %s)"
-                     % (port, setup, pins, setup_pin))
-        report.check(value(hold) >= 0, "register-file port %s hold slack %s ps (%s pins, worst at %s)"
-                     % (port, hold, pins, hold_pin))
+        report.check(setup >= 0, "register-file port %s setup slack at SS %.1f ps (%s registers before it, %s after, "
+                     "worst at %s)" % (port, setup, upstream, downstream, setup_pin))
+        report.check(hold >= 0, "register-file port %s hold slack at SS %.1f ps (worst at %s)" % (port, hold, hold_pin))
+        report.check(fast_hold >= 0, "register-file port %s hold slack at FF %.1f ps (worst at %s)"
+                     % (port, fast_hold, fast_hold_pin))
+
+    corners = {row[0]: row for row in found.get("DESIGN SLACK (ps)", [])}
+    for corner in CORNERS:
+        row = corners.get(corner)
+        report.check(row is not None, "design slack at %s is reported (%s)"
+                     % (corner, "none" if row is None else "setup %s ps, hold %s ps" % row[1:]))
 
 
 # DELIBERATE FAULTS
@@ -129,7 +164,7 @@ def break_reports(source, target):
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"^(s_axi_aclk +\d+ +)\d+", lambda match: match.group(1) + "0", text, count=1, flags=re.M)
-    text = re.sub(r"^(clk +slow +%s +%s +)%s" % (VALUE, VALUE, VALUE), r"\g<1>999.0", text, count=1, flags=re.M)
+    text = re.sub(r"^(clk +SS +%s +%s +)%s" % (VALUE, VALUE, VALUE), r"\g<1>999.0", text, count=1, flags=re.M)
     text = text.replace("INSERTION DELAY (ps)\n", "INSERTION DELAY (ps)\nclock latency could not be found\n")
     with open(path, "w") as handle:
         handle.write(text)
@@ -138,7 +173,14 @@ def break_reports(source, target):
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"REGISTER FILE AREA\n.*?\n\n", "", text, flags=re.S)
-    text = re.sub(r"^((?:in|out):\S+ +\d+ +)%s" % VALUE, r"\g<1>-5.0", text, count=1, flags=re.M)
+    text = re.sub(r"^(lanes +%s +%s +)%s" % (NUMBER, NUMBER, NUMBER), r"\g<1>120.000", text, count=1, flags=re.M)
+    text = re.sub(r"^(app_rf +lanes +west +)%s" % NUMBER, r"\g<1>0.000", text, count=1, flags=re.M)
+    text = re.sub(r"^(W0 +\d+ +\d+ +\d+ +)%s" % VALUE, r"\g<1>-5.0", text, count=1, flags=re.M)
+    text = re.sub(r"^(W1 +\d+ +\d+ +\d+ +%s +%s +)%s" % (VALUE, VALUE, VALUE), r"\g<1>-13.2", text, count=1, flags=re.M)
+    text = re.sub(r"^(R0 +\d+ +\d+ +\d+ +%s +)%s" % (VALUE, VALUE), r"\g<1>none", text, count=1, flags=re.M)
+    text = re.sub(r"^R2 .*\n", "", text, count=1, flags=re.M)
+    text = re.sub(r"^(R1 +\d+ +\d+ +\d+ +\S+ +\S+ +\S+ +\S+ +\S+) +\S+$", r"\g<1>", text, count=1, flags=re.M)
+    text = re.sub(r"DESIGN SLACK \(ps\)\n.*?(\n\n|$)", "", text, flags=re.S)
     with open(path, "w") as handle:
         handle.write(text)
 
