@@ -602,7 +602,7 @@ Size
 ----
 
 The plan estimated about 56,000 logic cells and 58,000 placed, against a
-mission of about 50,000 placed cells. The first synthesis (run r01) gave
+size estimate of about 50,000 placed cells in the statement of work. The first synthesis (run r01) gave
 121,494 cells, of which the two detectors were 63,000. The branch metric was
 then changed to 4-bit absolute errors (run r02), and the register-file depth
 was set to 6, the smallest allowed, because the model's study shows that
@@ -615,7 +615,7 @@ write-data selectors 5,859, top-level operand multiplexers 2,631, and the
 rest 2,284. ASAP7's scan flops have an inverting output only, and registers
 keep their polarity for the equivalence proof, so 31,212 of the placed cells
 (a quarter) are inverters, most of them behind flops. No unit is padded or cut
-to meet the mission's figure.
+to meet the statement of work's size estimate.
 
 RTL freeze
 ----------

@@ -50,5 +50,5 @@ Decision
 --------
 
 * The branch metric was studied on its own (r02) and changed.
-* No unit is cut or padded to reach the mission's 50,000 cells. The planned
+* No unit is cut or padded to reach the statement of work's estimate of 50,000 cells. The planned
   size is corrected from the measured count once the RTL is committed (r03).

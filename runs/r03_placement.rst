@@ -72,7 +72,7 @@ SLVT.
 Diagnosis and next steps
 ------------------------
 
-Placed timing meets the milestone's bar (WNS no worse than -50 ps) with 39 ps
+Placed timing meets our bar for placement (WNS no worse than -50 ps) with 39 ps
 to spare, but only after repair. Both path families are fixed in the RTL next
 by registering the decoded selects a cycle earlier and by splitting the LLR
 sum from its minimum. Hold is -35.5 ps with ideal clocks; hold is repaired
