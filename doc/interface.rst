@@ -140,8 +140,13 @@ A formatter that counts beats between the markers therefore keeps its framing
 after an overrun.
 
 * The output may fall two slots behind. A position that is not sent in time
-  is still sent in full, with zero data from its first overwritten CB on, and
-  the overrun flag is set with the number of the first damaged position.
+  is still sent in full, with its markers. Its data end with the first
+  first-pass write of the position that takes over its ring slot, which
+  lands 95 cycles after the last sample pair of that position. The CBs
+  that the output stage has read before that cycle keep their data, and the
+  CB read in that cycle or later, with every CB after it, is sent as zeros.
+  A position that is still queued then is all zeros. The overrun flag is set
+  with the number of the first damaged position.
 * ``hd_valid`` and ``so_valid`` are low while the core is in reset. A beat is
   transferred in a cycle with valid and ready high.
 

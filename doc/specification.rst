@@ -461,8 +461,8 @@ in ``so_data[6i+5:6i]``.
 * Both streams are read from the same CB reads and stall together.
 * Overrun: the output can fall up to two slots behind. A position whose ring
   slot is overwritten by the first pass before it has been sent is still sent
-  in full, with zero data from the first overwritten CB on, and with its
-  markers in place. A sticky flag keeps the number of the first damaged
+  in full, with zeros from the CB that section Sector edges and configuration
+  gives, and with its markers in place. A sticky flag keeps the number of the first damaged
   position (its sector count modulo 256 and its index).
 
 Sector edges and configuration
@@ -478,6 +478,14 @@ Sector edges and configuration
 * The core holds two target sets. A commit from the register block fills the
   idle set once no position still to be detected carries its tag, and
   ``smp_sof`` selects the newest complete set.
+* Overrun fill. A position is damaged when the first first-pass write of the
+  position that takes over its ring slot lands before the output has read all
+  of its CBs. That write, of CB 0, lands in cycle 94 of the slot in which the
+  new position is ``P``. The output reads a position's CBs in order. Every CB
+  read before that cycle is sent with its data. The CB read in that cycle or
+  later, and every CB after it, is sent as zeros, because a read in the cycle
+  of the write can already return the new CB. A position not yet read then is
+  all zeros, and one read in full before the write is whole and not counted.
 
 Clocks and resets
 -----------------
@@ -501,19 +509,24 @@ reset is in the interface note.
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 times as tall as it is wide. It is sized so
-that the synthesised standard cells and the macros fill 52% of the core.
+The die is a rectangle 1.6 times as tall as it is wide, at most 55,700 um2.
+Its core is sized so that the synthesised standard cells and the macros fill
+52% of it, and a 2.16 um margin lies between core and die edge. The die width
+W is the root of (W - 4.32)(1.6 W - 4.32) = core area, and the core is then
+snapped to the site width (0.054 um) and the row height (0.27 um).
 
-.. table:: Outline, from run r04
+.. table:: Outline, from run r10
 
    ==============================  ==================
    item                            value
    ==============================  ==================
-   standard-cell area (synthesis)  16,929 um2
+   standard-cell area (synthesis)  16,817 um2
    macro area (ten macros)         10,906 um2
-   core area at 52%                53,530 um2
-   core                            182.9 x 292.7 um
-   die, with a 2.16 um margin      187.2 x 297.0 um
+   core area at 52%                53,314 um2
+   core, snapped                   181.71 x 293.22 um
+   die                             186.03 x 297.54 um
+   die area                        55,351 um2
+   die aspect                      1.5994:1
    ==============================  ==================
 
 The macros are placed from the data flow:
@@ -580,10 +593,23 @@ Clocking
 ~~~~~~~~
 
 ``clk`` and ``s_axi_aclk`` enter on the north edge. Their trees are built from
-BUFx12 on M4 to M7, with the M5 wire resistance for estimates, and with the
-SRAM clock pins on the register tree of ``clk`` rather than on a tree of their
-own, so that the macros are clocked with the flops that feed them. Each SRAM
-clock pin joins the leaf net of the nearest flop that shared its clock net.
+BUFx12 on M4 to M7, with the M5 wire resistance for estimates. The tree
+builder may copy clock gates, so that the Q delay line's 5,290 flops hang on
+several copies of its gate near them rather than on one deep branch.
+
+The SRAM clock pins are taken off before the tree is built, or the macros get
+a tree of their own that clocks them well ahead of the flops that feed them.
+Each pin then gets a BUFx12 of its own, fed from the net that feeds the leaf
+buffer of the nearest flop that shared its clock net, so the macro is clocked
+with those flops. An SRAM clock pin loads 25 fF (a register file has two),
+which on a flop leaf slowed its edges to 80 ps at TT (run r08) against the
+60 ps limit at register clock pins.
+
+The tree is built for 80 ps of skew, of which the builder keeps about 30 ps
+for routing. With copied gates the built tree has 70 ps (run r09). A limit
+of 40 ps gave a worse tree (81 ps) with 90 ps more insertion and saved only
+5% of the hold buffers, because most of them sit between lane registers in
+different gated branches. The figures of the release run are in the README.
 
 Scan
 ~~~~

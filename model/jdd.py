@@ -8,6 +8,8 @@ HD_BEATS = 8
 HD_WIDTH = 64
 SO_BEATS = 32
 SO_VALUES = 16
+RING = 8
+FIRST_WRITE_CYCLE = 94  # first first-pass write of P, its CB 0, lands in this cycle of the slot
 
 
 @dataclass
@@ -61,6 +63,44 @@ def soft_beats(values, first, last):
             data |= int(limited[SO_VALUES * beat + value]) << (6 * value)
         beats.append(Beat(first and beat == 0, last and beat == SO_BEATS - 1, data))
     return beats
+
+
+# OVERRUN
+
+def overwrite_cycle(slot_list, number):
+    # The first-pass writes of the next position in the same ring slot end
+    # the output's reads of the position that was P in slot number.
+    for slot in slot_list[number + RING::RING]:
+        if slot.position is not None:
+            return slot.start + FIRST_WRITE_CYCLE
+    return None
+
+
+def fill_start(read_cycles, overwrite):
+    # The CBs read before the first overwriting write keep their data. The CB
+    # read in its cycle may already return the new CB, so it is zero, as is
+    # every CB after it. A position read in full before it is whole.
+    if overwrite is None:
+        return code.CB_PER_POSITION
+    for block, cycle in enumerate(read_cycles):
+        if cycle >= overwrite:
+            return block
+    return len(read_cycles)
+
+
+def zero_fill(hard, soft, start):
+    # Markers stay. A hard beat carries two CBs, the even one in its low
+    # half, and a CB spans two soft beats.
+    def kept(first_cb, data):
+        if first_cb >= start:
+            return 0
+        if first_cb + 1 >= start:
+            return data & ((1 << code.Z) - 1)
+        return data
+
+    hard = [Beat(beat.first, beat.last, kept(2 * number, beat.data)) for number, beat in enumerate(hard)]
+    soft = [Beat(beat.first, beat.last, 0 if number // 2 >= start else beat.data) for number, beat in enumerate(soft)]
+    return hard, soft
 
 
 class Engine:

@@ -1,4 +1,5 @@
 import argparse
+import itertools
 import pathlib
 import re
 import sys
@@ -502,6 +503,60 @@ class Study:
             setattr(stats, name, max(getattr(stats, name), relative))
 
 
+# DRAIN CANDIDATES
+# The most dirty entries that wait in banks left free by the layer read and
+# the write-throughs, alone and beside an R2 access. Lane write-backs follow
+# the timetable, and the requests below W1 may take any bank that owes no
+# drain, in every combination. They are granted a cycle ahead, so a dirty
+# entry keeps them off its bank only from the second cycle after its write.
+# Merge write-backs are left out.
+
+def drain_candidates(sequence, reserve=True):
+    study = Study(sequence, min(DEPTHS))
+    study.build()
+    states = {()}
+    alone = 0
+    beside_r2 = 0
+    for cycle in range(study.end):
+        read_banks = {bank_of(tag) for tag, _ in study.reads.get(cycle, [])}
+        writebacks = [tag for tag, _ in study.writebacks.get(cycle, [])]
+        following = set()
+        for state in states:
+            reserved = {bank for _, bank, fresh in state if not fresh} if reserve else set()
+            requested = set(read_banks)
+            taken = set(read_banks)
+            writes = []
+            for tag in writebacks:
+                through = bank_of(tag) not in requested
+                requested.add(bank_of(tag))
+                if through:
+                    taken.add(bank_of(tag))
+                writes.append((tag, not through))
+            allowed = [bank for bank in range(BANKS) if bank not in requested and bank not in reserved]
+            for count in range(len(allowed) + 1):
+                for lower in itertools.combinations(allowed, count):
+                    free = [bank for bank in range(BANKS) if bank not in taken and bank not in lower]
+                    oldest = {}
+                    for entry in state:
+                        if entry[1] in free:
+                            oldest.setdefault(entry[1], entry)
+                    candidates = [entry for entry in state if oldest.get(entry[1]) is entry]
+                    for r2_busy in (False, True) if lower else (False,):
+                        if r2_busy:
+                            beside_r2 = max(beside_r2, len(candidates))
+                        else:
+                            alone = max(alone, len(candidates))
+                        drained = candidates[:1 if r2_busy else 2]
+                        rest = [(tag, bank, False) for tag, bank, fresh in state if (tag, bank, fresh) not in drained]
+                        for tag, dirty in writes:
+                            rest = [entry for entry in rest if entry[0] != tag]
+                            if dirty:
+                                rest.append((tag, bank_of(tag), True))
+                        following.add(tuple(rest))
+        states = following
+    return alone, beside_r2
+
+
 # BUBBLES
 
 def bubbles_needed(sequence, depth, kinds=None):
@@ -704,8 +759,19 @@ def main():
     print("depth 6, 12 positions with a pause before every slot: lane write-backs that found their bank busy, "
           "by pause: " + (", ".join(f"{pause}: {count}" for pause, count in busy.items()) or "none"))
 
+    # DRAIN CANDIDATES FROM LANE WRITE-BACKS
+    worst = (0, 0)
+    for slot_list in [paused(8, pause) for pause in range(17)] + [scenario()]:
+        worst = tuple(max(pair) for pair in zip(worst, drain_candidates(slot_list)))
+    print(f"lane write-backs alone, pauses 0 to 16 and the scenario: drain candidates at most {worst[0]}, "
+          f"{worst[1]} beside an R2 access")
+    if worst[0] > 1 or worst[1] > 1:
+        failures.append("drain candidates from lane write-backs")
+
     # CHECKS ON BAD INPUTS
     print()
+    unreserved = drain_candidates(paused(8, 1), reserve=False)
+    print(f"without the drain reservation, pause 1: {unreserved[0]} drain candidates, {unreserved[1]} beside an R2 access")
     stale = Study(sequence, 8, invalidate=False).run()
     stale_reads = [error for error in stale.errors if "stale" in error]
     print(f"without ring-slot invalidation: {len(stale_reads)} stale reads"

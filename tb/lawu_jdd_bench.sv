@@ -255,6 +255,7 @@ module lawu_jdd_bench #(
   int        first_damaged_sector;
   int        first_damaged_index;
   int        damaged_positions;
+  int        fill_starts [$];     // {sector count, index, first zero CB} of each damaged position
   int        checked_positions;
 
   initial begin
@@ -468,6 +469,9 @@ module lawu_jdd_bench #(
     checked_positions++;
     if (zero_from != NO_DAMAGE) begin
       damaged_positions++;
+      fill_starts.push_back(position.sector_count);
+      fill_starts.push_back(position.index);
+      fill_starts.push_back(zero_from);
       if (first_damaged_sector < 0) begin
         first_damaged_sector = position.sector_count;
         first_damaged_index = position.index;
@@ -1184,6 +1188,15 @@ module lawu_jdd_bench #(
     expect_clean_status("after the sector that follows the cuts");
   endtask
 
+  // Damaged positions of the overrun run and the CB each is zero from. The
+  // stall holds the output with CBs 0 to 14 of position 2 read, so the
+  // overwrites of positions 2 to 4 land during the stall. Position 5 is
+  // overwritten after the stall, at cycle 94 of the slot of position 13,
+  // between the reads of its CBs 14 and 15, so its fill shows the cycle of
+  // that first-pass write.
+  localparam int OVERRUN_FILLS = 4;
+  localparam int OVERRUN_FILL [OVERRUN_FILLS][3] = '{'{0, 2, 15}, '{0, 3, 0}, '{0, 4, 0}, '{0, 5, 15}};
+
   task automatic run_overrun();
     logic [31:0] status;
 
@@ -1218,6 +1231,16 @@ module lawu_jdd_bench #(
     expect_quiet_output(300);
     if (damaged_positions == 0) fail("no position damaged by a stall of more than two slots");
     $display("overrun: %0d positions damaged, the first is sector %0d position %0d", damaged_positions, first_damaged_sector, first_damaged_index);
+
+    // where each zero fill starts
+    if (damaged_positions != OVERRUN_FILLS) fail($sformatf("%0d positions damaged, expected %0d", damaged_positions, OVERRUN_FILLS));
+    for (int d = 0; d < OVERRUN_FILLS; d++) begin
+      $display("overrun: sector %0d position %0d zero from CB %0d", fill_starts[3 * d], fill_starts[3 * d + 1], fill_starts[3 * d + 2]);
+      if (fill_starts[3 * d] != OVERRUN_FILL[d][0] || fill_starts[3 * d + 1] != OVERRUN_FILL[d][1] || fill_starts[3 * d + 2] != OVERRUN_FILL[d][2]) begin
+        fail($sformatf("sector %0d position %0d zero from CB %0d, expected position %0d from CB %0d",
+                       fill_starts[3 * d], fill_starts[3 * d + 1], fill_starts[3 * d + 2], OVERRUN_FILL[d][1], OVERRUN_FILL[d][2]));
+      end
+    end
 
     axi_read(REG_STATUS, status);
     if (!status[STATUS_OVERRUN]) fail("overrun flag not set");

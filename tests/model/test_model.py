@@ -176,3 +176,43 @@ def test_vector_regeneration_is_identical(tmp_path):
         assert files == sorted(path.name for path in (tmp_path / name).iterdir())
         match, mismatch, errors = filecmp.cmpfiles(committed / name, tmp_path / name, files, shallow=False)
         assert mismatch == [] and errors == [], f"{name}: {mismatch + errors}"
+
+
+# OVERRUN
+
+def test_fill_starts_at_the_cb_read_with_or_after_the_overwrite():
+    # Read cycles of CBs 0 to 14 of position 5 in the overrun run, whose ring
+    # slot is overwritten in cycle 3765, before CB 15 is read.
+    reads = [3689, 3705, 3708, 3712, 3715, 3719, 3725, 3727, 3732, 3734, 3743, 3751, 3753, 3759, 3761]
+    assert jdd.fill_start(reads, 3765) == 15
+    assert jdd.fill_start(reads, 3761) == 14
+    assert jdd.fill_start(reads + [3764], 3765) == 16
+    assert jdd.fill_start(reads + [3765], 3765) == 15
+    assert jdd.fill_start([], 3765) == 0
+    assert jdd.fill_start(reads, None) == 16
+
+
+def test_overwrite_comes_from_the_next_position_in_the_ring_slot():
+    sequence = rf_study.paused(12, 0)
+    assert jdd.overwrite_cycle(sequence, 2) == sequence[10].start + jdd.FIRST_WRITE_CYCLE
+    assert jdd.overwrite_cycle(sequence, 5) is None
+
+
+def test_zero_fill_keeps_markers_and_the_cbs_before_the_fill():
+    values = np.arange(-256, 256) % 61 - 30
+    hard = jdd.hard_beats(values, True, True)
+    soft = jdd.soft_beats(values, True, True)
+    damaged_hard, damaged_soft = jdd.zero_fill(hard, soft, 15)
+    assert damaged_hard[:7] == hard[:7] and damaged_soft[:30] == soft[:30]
+    assert damaged_hard[7].data == hard[7].data & 0xFFFFFFFF and damaged_hard[7].last
+    assert all(beat.data == 0 for beat in damaged_soft[30:]) and damaged_soft[31].last
+    whole_hard, whole_soft = jdd.zero_fill(hard, soft, 16)
+    assert whole_hard == hard and whole_soft == soft
+    empty_hard, _ = jdd.zero_fill(hard, soft, 0)
+    assert all(beat.data == 0 for beat in empty_hard) and empty_hard[0].first
+
+
+def test_lane_write_backs_leave_one_drain_candidate_only_with_the_reservation():
+    assert rf_study.drain_candidates(rf_study.paused(8, 1)) == (1, 1)
+    assert rf_study.drain_candidates(rf_study.paused(8, 2)) == (0, 0)
+    assert rf_study.drain_candidates(rf_study.paused(8, 1), reserve=False) == (3, 2)
