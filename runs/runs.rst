@@ -98,3 +98,13 @@ until a clock tree is built. Overflow and DRC count are for routed runs.
      - 0
      - IR within 3%, 144 mW
      - r08_signoff.rst
+   * - r09
+     - ``5a30de1`` (working tree before it)
+     - ECO on sign-off's extraction, trial sign-off of timing
+     - +8.2 (sign-off)
+     - 0
+     - +3.9 (FF, sign-off)
+     - 389 gcells over the reserve after repair
+     - 0 router
+     - die 186.03 x 297.54 um, 12,520 hold buffers
+     - r09_timing_agreement.rst
