@@ -445,6 +445,46 @@ dirty bit.
 * Assertions check that the register file never overflows and that no read
   meets a CB in flight.
 
+.. list-table:: Register file after routing (run r10; slack in ps, timed one corner at a time on sign-off's parasitics)
+   :header-rows: 1
+
+   * - Port
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - W0
+     - +55.1
+     - +72.6
+     - +23.8
+   * - W1
+     - +55.1
+     - +78.6
+     - +14.2
+   * - R0
+     - +37.9
+     - +105.0
+     - +49.4
+   * - R1
+     - +16.3
+     - +194.4
+     - +102.7
+   * - R2
+     - +16.3
+     - +75.9
+     - +33.1
+   * - R1 and R2 drains
+     - +10.0
+     - +83.6
+     - +26.8
+
+The register file's own region holds 3,834 cells of 782 um2, of which scan
+flops are 67% of the area and the write multiplexers 21%. The region spans
+(133.52, 25.17) to (138.62, 272.37) um and the lanes' region (98.43, 2.16) to
+(133.52, 295.38) um, so the lanes abut the register file's west edge over
+247.2 um. A pin counts for a port when its register lies in that port's
+fan-in or fan-out cone in the RTL; W0 and W1 share 465 of their input
+registers, so their rows may include each other's paths.
+
 Output streams
 --------------
 
