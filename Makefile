@@ -133,7 +133,7 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?= --record
 OWN_CHECKS := check-routed check-routed-bad check-layout-report check-layout-report-bad scan-shift scan-shift-bad \
   reset-x reset-x-bad check-feed check-feed-bad check-floorplan check-floorplan-bad check-chains \
-  check-lef check-lef-bad check-liberty check-liberty-bad
+  views check-lef check-lef-bad check-liberty check-liberty-bad
 signoff: $(GDS)
 	@mkdir -p build/signoff; status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full | tee build/signoff/full.log \
