@@ -44,6 +44,9 @@ CASES = {
     # Decoding leaves many APP values short of the rails at this noise, so a CB that reaches its bank late or
     # not at all changes the soft output.
     "noisy": (SectorSpec(12, positions(24), sigma=SIGMA_NOISY),),
+    # Sectors of four, five and six positions, for the gaps of 256 to 259 cycles that end a sector's last
+    # flush slot just before or just after the next sector's first position completes.
+    "sizes3": (SectorSpec(13, positions(4)), SectorSpec(14, positions(5)), SectorSpec(15, positions(6))),
 }
 
 

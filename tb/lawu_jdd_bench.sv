@@ -1054,9 +1054,12 @@ module lawu_jdd_bench #(
 
   task automatic run_gaps();
     int gaps [5] = '{0, 1, 255, 256, 3000};
+    int sizes_first;
+    int sizes_count;
 
     load_case("short3", case_first, case_count);
-    watchdog_cycles = 40000;
+    load_case("sizes3", sizes_first, sizes_count);
+    watchdog_cycles = 90000;
     start_run();
     commit_targets(sector_taps[case_first]);
     ready_mode = READY_RANDOM;
@@ -1079,6 +1082,20 @@ module lawu_jdd_bench #(
       send_sector(case_first + s);
     end
     hole_pair = -1;
+
+    // Sectors of four, five and six positions, each followed by 256 to 259
+    // idle cycles. The window of such a sector drains in flush slots, and the
+    // next sector's first position completes just before or just after the
+    // last of them ends, so its first slot starts right after a flush slot or
+    // one to three cycles later.
+    idle_samples(300);
+    for (int s = 0; s < sizes_count; s++) begin
+      for (int gap = 256; gap <= 259; gap++) begin
+        send_sector(sizes_first + s);
+        idle_samples(gap);
+      end
+    end
+    send_sector(sizes_first);
     idle_samples(1);
     wait_output_done(8000);
     expect_quiet_output(300);
