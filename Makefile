@@ -29,6 +29,12 @@ ROUTED := $(BUILD)/route/$(TOP).odb
 REPAIRED := $(BUILD)/eco/$(TOP).odb
 GDS := $(BUILD)/final/$(TOP).gds
 
+# The own checks and the hand-off views judge CHECKED, the repaired database, and CHECKED_GDS, and write into
+# CHECKS_DIR. They default to release 1.0's layout; make signoff points them at the ECO's.
+CHECKED ?= $(REPAIRED)
+CHECKED_GDS ?= $(GDS)
+CHECKS_DIR ?= $(BUILD)
+
 include views.mk
 
 .PHONY: flow synth floorplan pdn scan place stitch cts grt route eco gds signoff own-checks feed-points check-feed check-feed-bad block-picture routed-picture early check-floorplan check-floorplan-bad check-chains FORCE
@@ -123,25 +129,90 @@ $(GDS): $(BUILD)/final/inputs.sha256
 	  --tech $$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_FILES)) \
 	  $(addprefix --gds ,$(CELL_GDS)) --abstract '^fake(ram|regfile)' --out $@ 2>&1 | tee $(@D)/gds.log
 
+# FUNCTIONAL ECO 1
+# Release 1.0's repaired database takes the RTL change in eco/eco1.patch. The patch is applied to a copy of
+# the RTL, which is synthesized as the release was. scripts/eco_patch.py finds the registers whose next state
+# changed and writes the edit that copies their fan-in cones into the database, reusing every net of the
+# release that computes the same function. flow/eco1.tcl makes the edit, sweeps the gates left dead, places
+# and repairs the new cells with the rest locked, and routes the changed nets.
+ECO := $(BUILD)/eco1
+ECO_DESIGN := $(ECO)/design.json
+ECO_NETLIST := $(ECO)/synth/$(TOP).v
+ECO_EDIT := $(ECO)/patch/edit.tcl
+ECO_REPAIRED := $(ECO)/$(TOP).odb
+ECO_GDS := $(ECO)/final/$(TOP).gds
+LIB_FILES = $(shell printf 'source $(SETTINGS)\nputs $$lib_files\n' | tclsh)
+
+.PHONY: eco1 eco1-gds
+eco1: $(ECO_REPAIRED)
+eco1-gds: $(ECO_GDS)
+
+$(ECO)/rtl/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) eco/eco1.patch,)
+$(ECO)/synth/inputs.sha256: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO)/rtl/*.sv $(ECO_DESIGN) tools/synth.tcl $(SETTINGS) $(SDC),$(SYNTH_VERSION))
+$(ECO)/patch/inputs.sha256: $(NETLIST) $(ECO_NETLIST) $(REPAIRED) FORCE
+	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(REPAIRED:.odb=.v) scripts/eco_patch.py $(SETTINGS),)
+$(ECO)/layout/inputs.sha256: $(ECO_EDIT) $(REPAIRED) FORCE
+	$(call stamp,$(ECO_EDIT) $(REPAIRED:.odb=.def) flow/eco1.tcl flow/checks.tcl tools/eco_hooks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+$(ECO)/final/inputs.sha256: $(ECO_REPAIRED) FORCE
+	$(call stamp,$(ECO_REPAIRED:.odb=.def) scripts/def_to_gds.py $(SETTINGS),)
+
+# The sign-off configuration of the ECO reads this copy of design.json, which names the patched RTL.
+$(ECO_DESIGN): $(ECO)/rtl/inputs.sha256
+	rm -rf $(ECO)/rtl/*.sv
+	cp $(RTL_FILES) $(ECO)/rtl/
+	patch -p1 --no-backup-if-mismatch -d $(ECO) < eco/eco1.patch
+	$(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')); d['files'] = ['$(ECO)/' + f for f in d['files']]; \
+	  json.dump(d, open('$@', 'w'), indent=2)"
+
+$(ECO_NETLIST): $(ECO)/synth/inputs.sha256
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO_DESIGN)'))['files']))" > $(@D)/rtl.f
+	$(call synthesize,$(@D)/rtl.f,$(SDC),$(@D)) 2>&1 | tee $(@D)/synth.log
+
+$(ECO_EDIT): $(ECO)/patch/inputs.sha256
+	$(PYTHON) scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(REPAIRED:.odb=.v) \
+	  $(addprefix --lib ,$(LIB_FILES)) --inverter INVx1_ASAP7_75t_R --tcl $@ --report $(@D)/patch.txt
+
+$(ECO_REPAIRED): $(ECO)/layout/inputs.sha256
+	ECO_EDIT=$(ECO_EDIT) $(call layout,flow/eco1.tcl) 2>&1 | tee $(@D)/eco1.log
+
+$(ECO_GDS): $(ECO)/final/inputs.sha256
+	$${PYTHON_EXE:-python3} scripts/def_to_gds.py --def $(ECO_REPAIRED:.odb=.def) \
+	  --tech $$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_FILES)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --abstract '^fake(ram|regfile)' --out $@ 2>&1 | tee $(@D)/gds.log
+
 # SIGN-OFF
-# The full sign-off run on the routed design, in both modes and at every corner, with the project's own
-# checks after it. The own checks run whatever the verdict, so one run shows every miss, and the target
-# fails if either does. The layout report then times the design on sign-off's own parasitics, so that both
-# read the same slack. The run writes its figures to runs/signoff.csv. It needs most of the machine's
-# memory at this size, hence three jobs.
+# make signoff signs off release 1.1: release 1.0's layout with ECO 1, in both modes and at every corner,
+# then every own check on the ECO's layout. The own checks run whatever the verdict, so one run shows every
+# miss, and the target fails if either does. The layout report and the hand-off views then take sign-off's
+# own parasitics, so that all read the same slack. The run writes its figures to runs/signoff.csv. It needs
+# most of the machine's memory at this size, hence three jobs.
+#
+# make signoff-base runs the base configuration on release 1.0's layout and frozen RTL, whose one known
+# miss stands on signoff/pending. Both runs do not fit in one working window, so it is a target of its own.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?= --record
+ECO_CONFIG := signoff/lawu_jdd_eco1.toml
 OWN_CHECKS := check-routed check-routed-bad check-layout-report check-layout-report-bad scan-shift scan-shift-bad \
   reset-x reset-x-bad check-feed check-feed-bad check-floorplan check-floorplan-bad check-chains \
   views check-lef check-lef-bad check-liberty check-liberty-bad
-signoff: $(GDS)
+ECO_CHECKED := CHECKED=$(ECO_REPAIRED) CHECKED_GDS=$(ECO_GDS) CHECKS_DIR=$(ECO)
+
+.PHONY: signoff signoff-base own-checks
+signoff: $(ECO_GDS)
 	@mkdir -p build/signoff; status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full | tee build/signoff/full.log \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco1 | tee build/signoff/eco1.log \
 	  || status=1; \
-	spef=build/signoff/full/parasitics/SS.spef; \
-	if [ -s $$spef ]; then rm -f $(LAYOUT_REPORT); export LAYOUT_SPEF=$$spef; fi; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	tail -n 1 build/signoff/full.log; exit $$status
+	parasitics=build/signoff/eco1/parasitics; spefs=; \
+	if [ -s $$parasitics/SS.spef ]; then rm -f $(ECO)/report/clock_trees.txt; export LAYOUT_SPEF=$$parasitics/SS.spef; \
+	  rm -f $(ECO)/views/$(TOP)_*.spef; spefs=SIGNOFF_SPEFS=$$parasitics; fi; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKED) $$spefs || status=1; \
+	tail -n 1 build/signoff/eco1.log; exit $$status
+
+signoff-base: $(GDS)
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/base | tee build/signoff/base.log
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -150,31 +221,32 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; echo "OWN CHECKS PASS: $(OWN_CHECKS)"
 
 # FEED POINTS
-# The sign-off configuration's feed points are written by scripts/feed_points.py from the power-grid DEF.
+# The sign-off configurations' shared feed points are written by scripts/feed_points.py from the power-grid DEF.
 # The check fails when a point has left its net's strap; the bad case moves one VDD point onto a VSS strap.
 FEED_ARGS := --pad 16 --pitch 40 --origin 13.4 8.2
+FEED_CONFIG := signoff/lawu_jdd.common.toml
 feed-points: $(GRID)
 	$(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) $(FEED_ARGS)
 
 check-feed: $(GRID)
-	$(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) --check $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) --check $(FEED_CONFIG)
 
 check-feed-bad: $(GRID)
 	mkdir -p $(BUILD)/pdn/bad
-	$(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) --break-config $(SIGNOFF_CONFIG) $(BUILD)/pdn/bad/config.toml
-	! cmp -s $(SIGNOFF_CONFIG) $(BUILD)/pdn/bad/config.toml
+	$(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) --break-config $(FEED_CONFIG) $(BUILD)/pdn/bad/config.toml
+	! cmp -s $(FEED_CONFIG) $(BUILD)/pdn/bad/config.toml
 	! $(PYTHON) scripts/feed_points.py $(GRID:.odb=.def) --check $(BUILD)/pdn/bad/config.toml
 
 # BLOCK PICTURE
 # doc/images/block.png shows the routed block's macros, unit regions and pins, drawn from the repaired DEF.
-block-picture: $(REPAIRED)
-	$${PYTHON_EXE:-python3} scripts/block_picture.py --settings $(SETTINGS) --def $(REPAIRED:.odb=.def) \
+block-picture: $(CHECKED)
+	$${PYTHON_EXE:-python3} scripts/block_picture.py --settings $(SETTINGS) --def $(CHECKED:.odb=.def) \
 	  --out doc/images/block.png
 
 # ROUTED PICTURE
 # doc/images/routed.png is drawn from the GDS by this target.
-routed-picture: $(GDS)
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/routed_picture.py -rd gds=$(GDS) \
+routed-picture: $(CHECKED_GDS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/routed_picture.py -rd gds=$(CHECKED_GDS) \
 	  -rd lyp=$$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp -rd out=doc/images/routed.png -rd width=700
 
 # CHECKS
@@ -185,9 +257,10 @@ check-floorplan: $(PLACED)
 	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --pins flow/pins.csv \
 	  --floorplan $(FLOORPLAN:.odb=.def) --placed $(PLACED:.odb=.def)
 
-check-chains: $(STITCHED)
+# The chains are traced in the judged layout, whose repairs and ECOs must keep them whole.
+check-chains: $(PLACED) $(CHECKED)
 	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --pins flow/pins.csv \
-	  --floorplan $(FLOORPLAN:.odb=.def) --placed $(PLACED:.odb=.def) --stitched $(STITCHED:.odb=.def)
+	  --floorplan $(FLOORPLAN:.odb=.def) --placed $(PLACED:.odb=.def) --stitched $(CHECKED:.odb=.def)
 
 # The check must reject a layout that breaks the plan. A copy of the placed DEF gets smp_valid moved from
 # the west edge to the north edge, and this target passes only if the check fails on that copy.
@@ -210,31 +283,32 @@ equiv-bad: $(NETLIST)
 	$(call equivalence_differs,$(BUILD),equiv/bad/job.yaml,equiv/bad/$(TOP).v,$(CLOCKS))
 
 # ROUTED CHECKS
-LAYOUT_REPORT := $(BUILD)/report/clock_trees.txt
+LAYOUT_REPORT := $(CHECKS_DIR)/report/clock_trees.txt
 
 .PHONY: check-routed check-routed-bad check-layout-report check-layout-report-bad
 
-check-routed: $(REPAIRED)
+check-routed: $(CHECKED)
 	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOORPLAN:.odb=.def) \
-	  --routed $(REPAIRED:.odb=.def)
+	  --routed $(CHECKED:.odb=.def)
 
 # A copy of the routed DEF gets a wire on M8, a long M1 wire, two west pins swapped, irq moved south, one
 # macro mirrored, half the rows removed and every cell made SLVT. Each fault must be reported.
-check-routed-bad: $(REPAIRED)
-	$(PYTHON) scripts/check_floorplan.py --break-routed $(REPAIRED:.odb=.def) $(BUILD)/eco/broken.def
+check-routed-bad: $(CHECKED)
+	mkdir -p $(CHECKS_DIR)/broken
+	$(PYTHON) scripts/check_floorplan.py --break-routed $(CHECKED:.odb=.def) $(CHECKS_DIR)/broken/routed.def
 	! $(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOORPLAN:.odb=.def) \
-	  --routed $(BUILD)/eco/broken.def > $(BUILD)/eco/broken.txt
+	  --routed $(CHECKS_DIR)/broken/routed.def > $(CHECKS_DIR)/broken/routed.txt
 	for fault in 'utilization' 'SLVT is' 'wire above M7' 'M1 only for pin access' 'every pin keeps its side' \
 	             'west pins keep' 'macros keep their floorplan'; do \
-	  grep -q "^FAIL  .*$$fault" $(BUILD)/eco/broken.txt || { echo "not caught: $$fault"; exit 1; }; \
+	  grep -q "^FAIL  .*$$fault" $(CHECKS_DIR)/broken/routed.txt || { echo "not caught: $$fault"; exit 1; }; \
 	done
-	rm $(BUILD)/eco/broken.def
+	rm $(CHECKS_DIR)/broken/routed.def
 
 # Writes clock_trees.txt and app_rf.txt. Each corner is timed in a session of its own, as sign-off times
 # it, with the parasitics of LAYOUT_SPEF (by default the ECO stage's SPEF); a last session gathers them.
-$(LAYOUT_REPORT): $(REPAIRED) flow/report_layout.tcl $(SETTINGS) $(SDC) $(RTL_FILES)
+$(LAYOUT_REPORT): $(CHECKED) flow/report_layout.tcl $(SETTINGS) $(SDC) $(RTL_FILES)
 	mkdir -p $(@D)
-	export LAYOUT_DB=$(REPAIRED) LAYOUT_SPEF=$${LAYOUT_SPEF:-$(REPAIRED:.odb=.spef)}; \
+	export LAYOUT_DB=$(CHECKED) LAYOUT_SPEF=$${LAYOUT_SPEF:-$(CHECKED:.odb=.spef)} LAYOUT_REPORTS=$(@D); \
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(call layout,flow/report_layout.tcl) > $(@D)/report_layout_$$corner.log 2>&1 || \
 	    { tail -n 20 $(@D)/report_layout_$$corner.log; exit 1; }; \
@@ -242,20 +316,20 @@ $(LAYOUT_REPORT): $(REPAIRED) flow/report_layout.tcl $(SETTINGS) $(SDC) $(RTL_FI
 	$(call layout,flow/report_layout.tcl) 2>&1 | tee $(@D)/report_layout.log
 
 check-layout-report: $(LAYOUT_REPORT)
-	$(PYTHON) scripts/check_layout_report.py --settings $(SETTINGS) --reports $(BUILD)/report --clocks $(CLOCKS)
+	$(PYTHON) scripts/check_layout_report.py --settings $(SETTINGS) --reports $(CHECKS_DIR)/report --clocks $(CLOCKS)
 
 # A copy of the reports gets an unreadable line in each, the register-file area and the design slack
 # removed, no buffers on s_axi_aclk, 999 ps of skew on clk, the regions apart, one port without a row and
 # another without a timed path, and negative setup and hold slack on two ports. Each fault must be reported.
 check-layout-report-bad: $(LAYOUT_REPORT)
-	$(PYTHON) scripts/check_layout_report.py --break-reports $(BUILD)/report $(BUILD)/report/broken
-	! $(PYTHON) scripts/check_layout_report.py --settings $(SETTINGS) --reports $(BUILD)/report/broken \
-	  --clocks $(CLOCKS) > $(BUILD)/report/broken.txt
+	$(PYTHON) scripts/check_layout_report.py --break-reports $(CHECKS_DIR)/report $(CHECKS_DIR)/report/broken
+	! $(PYTHON) scripts/check_layout_report.py --settings $(SETTINGS) --reports $(CHECKS_DIR)/report/broken \
+	  --clocks $(CLOCKS) > $(CHECKS_DIR)/report/broken.txt
 	for fault in 'every line of clock_trees.txt' 'every line of app_rf.txt' 'section REGISTER FILE AREA' \
 	             'section DESIGN SLACK' 's_axi_aclk has a tree' 'clk at SS' 'lanes abuts app_rf' \
 	             'port R2 is reported' 'port R0 has timed paths' 'W0 setup slack at SS -5.0' \
 	             'W1 hold slack at FF -13.2'; do \
-	  grep -q "^FAIL  .*$$fault" $(BUILD)/report/broken.txt || { echo "not caught: $$fault"; exit 1; }; \
+	  grep -q "^FAIL  .*$$fault" $(CHECKS_DIR)/report/broken.txt || { echo "not caught: $$fault"; exit 1; }; \
 	done
 
 # MODEL AND BENCH
@@ -318,8 +392,8 @@ picture: $(PLACED)
 # Both checks run on a netlist from the layout flow with its scan chains stitched, named by GATE_NETLIST, and
 # never build one. The kit's cell models are RVT only, so run-time copies are renamed for LVT and SLVT. The
 # fakeram models get the same write correction as in the depth bench.
-GATE_NETLIST ?= $(REPAIRED:.odb=.v)
-GATE_SIM ?= build/gatesim
+GATE_NETLIST ?= $(CHECKED:.odb=.v)
+GATE_SIM ?= $(CHECKS_DIR)/gatesim
 KIT_CELLS := $(addprefix asap7sc7p5t_,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
   SIMPLE_RVT_TT_201020)
 GATE_CELLS := $(KIT_CELLS:%=$(KIT_VERILOG)/stdcell/%.v) $(KIT_VERILOG)/stdcell/empty.v \

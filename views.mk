@@ -1,9 +1,11 @@
 # HAND-OFF VIEWS
-# Everything that the integrator takes from the routed and repaired block, written into $(BUILD)/views.
-VIEWS := $(BUILD)/views
+# Everything that the integrator takes from the routed and repaired block, written into $(CHECKS_DIR)/views.
+VIEWS := $(CHECKS_DIR)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 export VIEW_THREADS := 3
+export VIEWS_DIR = $(VIEWS)
+export VIEW_DB = $(CHECKED)
 LIBERTY_CHECK_CORNERS ?= ss ff
 
 VIEW_GDS := $(VIEWS)/$(TOP).gds
@@ -19,20 +21,34 @@ VIEW_SCRIPTS := flow/views.tcl flow/views_corners.tcl $(SETTINGS)
 views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
 
 # A link, so that sign-off reads exactly the merged GDS.
-$(VIEW_GDS): $(GDS)
+$(VIEW_GDS): $(CHECKED_GDS)
 	mkdir -p $(@D)
-	ln -sfn ../final/$(notdir $(GDS)) $@
+	ln -sfn ../final/$(notdir $(CHECKED_GDS)) $@
 	test -s $@
 
-$(VIEW_LEF) $(VIEW_NETLISTS) &: $(REPAIRED) $(VIEW_SCRIPTS)
+$(VIEW_LEF) $(VIEW_NETLISTS) &: $(CHECKED) $(VIEW_SCRIPTS)
 	mkdir -p $(@D)
 	VIEW=abstract $(call layout,flow/views.tcl) 2>&1 | tee $(VIEWS)/abstract.log
 
-$(VIEW_SPEFS) &: $(REPAIRED) $(VIEW_SCRIPTS)
+# make signoff hands off sign-off's own extraction, one SPEF a corner, from SIGNOFF_SPEFS. Without it the
+# layout tool extracts with sign-off's rules and cut resistances, which gives one SPEF for every corner and
+# about 9% more capacitance (run r10). spef_source.txt says which was taken.
+SIGNOFF_SPEFS ?=
+$(VIEW_SPEFS) &: $(CHECKED) $(VIEW_SCRIPTS)
 	mkdir -p $(@D)
-	VIEW=parasitics VIEW_CORNERS="$(VIEW_CORNERS)" $(call layout,flow/views.tcl) 2>&1 | tee $(VIEWS)/parasitics.log
+	if [ -n "$(SIGNOFF_SPEFS)" ]; then \
+	  for corner in $(VIEW_CORNERS); do \
+	    source=$(SIGNOFF_SPEFS)/$$(echo $$corner | tr a-z A-Z).spef; \
+	    test -s $$source || { echo "no sign-off SPEF $$source"; exit 1; }; \
+	    cp $$source $(VIEWS)/$(TOP)_$$corner.spef; \
+	  done; \
+	  echo "sign-off extraction, $(SIGNOFF_SPEFS)" > $(VIEWS)/spef_source.txt; \
+	else \
+	  VIEW=parasitics VIEW_CORNERS="$(VIEW_CORNERS)" $(call layout,flow/views.tcl) 2>&1 | tee $(VIEWS)/parasitics.log; \
+	  echo "layout tool's extraction with sign-off's rules" > $(VIEWS)/spef_source.txt; \
+	fi
 
-$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_SPEFS) $(REPAIRED) $(VIEW_SCRIPTS)
+$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_SPEFS) $(CHECKED) $(VIEW_SCRIPTS)
 	VIEW=constraints VIEW_MODE=$* VIEW_SDC=$< VIEW_CORNERS="$(VIEW_CORNERS)" $(call layout,flow/views.tcl) 2>&1 \
 	  | tee $(VIEWS)/constraints_$*.log
 
@@ -43,21 +59,21 @@ $(MODEL_SDC): constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(MODEL_SDC) $(REPAIRED) $(VIEW_SCRIPTS)
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(MODEL_SDC) $(CHECKED) $(VIEW_SCRIPTS)
 	VIEW=model VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) $(call layout,flow/views.tcl) 2>&1 | tee $(VIEWS)/model_$*.log
 
 # LEF CHECK
 LEF_CHECK := $(PYTHON) scripts/check_lef.py --settings $(SETTINGS) --pins flow/pins.csv
 
-check-lef: $(VIEW_LEF) $(REPAIRED)
-	$(LEF_CHECK) --lef $(VIEW_LEF) --def $(REPAIRED:.odb=.def)
+check-lef: $(VIEW_LEF) $(CHECKED)
+	$(LEF_CHECK) --lef $(VIEW_LEF) --def $(CHECKED:.odb=.def)
 
 # A copy of the LEF loses a pin, moves one off its edge, puts one on the wrong layer, loses VSS's top
 # straps, gains a blockage on M8 and loses those on M3, and grows by 1 um. Each fault must be reported.
-check-lef-bad: $(VIEW_LEF) $(REPAIRED)
+check-lef-bad: $(VIEW_LEF) $(CHECKED)
 	mkdir -p $(VIEWS)/bad
 	$(LEF_CHECK) --lef $(VIEW_LEF) --break-copy $(VIEWS)/bad/$(TOP).lef
-	! $(LEF_CHECK) --lef $(VIEWS)/bad/$(TOP).lef --def $(REPAIRED:.odb=.def) > $(VIEWS)/bad/check_lef.txt
+	! $(LEF_CHECK) --lef $(VIEWS)/bad/$(TOP).lef --def $(CHECKED:.odb=.def) > $(VIEWS)/bad/check_lef.txt
 	for fault in 'size' 'every planned pin' 'keeps its edge' "on its edge's layer" 'VSS is one' \
 	             'no blockage above' 'blockages on every routing layer'; do \
 	  grep -q "^FAIL  .*$$fault" $(VIEWS)/bad/check_lef.txt || { echo "not caught: $$fault"; exit 1; }; \

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/views_corners.tcl
 set build $::env(FLOW_BUILD)
-set views $build/views
+set views $::env(VIEWS_DIR)
 set corner $::env(CHECK_CORNER)
 set_thread_count $::env(VIEW_THREADS)
 

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 set build $::env(FLOW_BUILD)
-set reports $build/report
+set reports [expr {[info exists ::env(LAYOUT_REPORTS)] ? $::env(LAYOUT_REPORTS) : "$build/report"}]
 file mkdir $reports
 if {[info exists ::env(LAYOUT_THREADS)]} {
   set thread_count $::env(LAYOUT_THREADS)

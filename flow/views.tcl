@@ -1,8 +1,8 @@
 source flow/settings.tcl
 source flow/views_corners.tcl
 set build $::env(FLOW_BUILD)
-set views $build/views
-set database $build/eco/$design_top.odb
+set views $::env(VIEWS_DIR)
+set database $::env(VIEW_DB)
 file mkdir $views
 set_thread_count $::env(VIEW_THREADS)
 
