@@ -38,7 +38,7 @@ CHECKS_DIR ?= $(BUILD)
 include views.mk
 
 .PHONY: flow synth floorplan pdn scan place stitch cts grt route eco gds signoff own-checks feed-points check-feed check-feed-bad block-picture routed-picture early check-floorplan check-floorplan-bad check-chains FORCE
-.PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12 picture
+.PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-eco1 bench-depth12 picture
 flow: place
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -176,6 +176,11 @@ $(ECO_EDIT): $(ECO)/patch/inputs.sha256
 
 $(ECO_REPAIRED): $(ECO)/layout/inputs.sha256
 	ECO_EDIT=$(ECO_EDIT) $(call layout,flow/eco1.tcl) 2>&1 | tee $(@D)/eco1.log
+
+# Which nets and layers the ECO wired anew, against release 1.0's DEF.
+.PHONY: eco1-changes
+eco1-changes: $(ECO_REPAIRED)
+	$(PYTHON) scripts/def_layer_changes.py $(REPAIRED:.odb=.def) $(ECO_REPAIRED:.odb=.def) | tee $(ECO)/layer_changes.txt
 
 $(ECO_GDS): $(ECO)/final/inputs.sha256
 	$${PYTHON_EXE:-python3} scripts/def_to_gds.py --def $(ECO_REPAIRED:.odb=.def) \
@@ -345,9 +350,13 @@ test-model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# The same bench on the RTL with ECO 1, which must pass every run.
+bench-eco1: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j 6 --only lock,design,bench,coverage --out build/signoff/bench_eco1
+
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make, in this order, and the first failure ends the run.
-CI_STEPS := test-model bench bench-depth12 flow equiv early check-floorplan check-floorplan-bad
+CI_STEPS := test-model bench bench-eco1 bench-depth12 flow equiv early check-floorplan check-floorplan-bad
 
 ci:
 	@start=$$SECONDS; \

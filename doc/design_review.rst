@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reading and arithmetic, on
 ordinary operation, on limits, errors and mode changes, and on budgets. A
 second reading of the plan against the requirements added five cases (R2-1 to
-R2-5), and writing the specification added our own (OWN-1 onwards). Each row
+R2-5), writing the specification added our own (OWN-1 onwards), and functional
+ECO 1 was read by one reviewer who had the specification and the change
+alone (ECO1-1 onwards). Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Bench runs are named as ``+test=NAME``.
 
@@ -197,3 +199,55 @@ test or run that covers it. Bench runs are named as ``+test=NAME``.
      - The RTL writes each half word as a whole. No other write of that form
        is left.
      - The mutant check's run with no mutant on, in CI.
+   * - ECO1-1
+     - An update read that waits for its merge's APP read loses its bank for
+       as long as that read does, and still keeps the bank from the snapshot
+       below it, so the snapshot of ``P-2`` ends in cycle 49 after a pause of
+       one or two cycles between slots (run r11).
+     - medium
+     - ECO 1: without its APP read's grant, the update read keeps no bank.
+       The APP read ranks above it (requester 6 before 7), so that grant is
+       final when the rule reads it.
+     - ``gaps`` with sectors of four to six positions and 256 to 259 idle
+       cycles; a sweep of pauses 0 to 15 and gaps 250 to 275 (run r11).
+   * - ECO1-2
+     - The change lets output reads take banks earlier, and the zero fill of
+       an overrun depends on the cycle of each output read, so both streams
+       could move against the model.
+     - high
+     - None needed: ``overrun`` checks every damaged position's fill start
+       against the specification's rule and passes on the patched RTL with
+       the same fill starts.
+     - ``overrun`` (run r11).
+   * - ECO1-3
+     - A snapshot read that waits for its write buffer still keeps its bank
+       from the output reads, the same pattern as ECO1-1.
+     - low
+     - None: only the output reads rank below it, and they have until the
+       slot's end. The specification states it (section Cycle timetable).
+     - Every bench run; the output checks.
+   * - ECO1-4
+     - The stated trigger, a pause of one or two cycles, does not follow from
+       the timetable alone: write-backs meet layer reads in the same bank
+       only after odd pauses (12 for a pause of 1, 8 for 3, 4 for 5).
+     - medium
+     - The record of run r11 gives both mechanisms. After a pause of 1 the
+       APP read waits behind the reservations of twelve dirty write-backs;
+       after a pause of 2 it waits behind the reservation of its own merge's
+       W1 write, which found its bank taken, and behind the layer reads.
+     - Run r11 trace; pause sweep.
+   * - ECO1-5
+     - The arbiter's path from the merge grant through the update read to
+       the snapshot and output grants grows, on paths that release 1.0
+       closed with 17 to 40 ps.
+     - medium
+     - The ECO repairs the new cone before routing and gives the arbiter's
+       address and bank registers a later clock where their outputs have the
+       room (run r11).
+     - Sign-off slack of release 1.1.
+   * - ECO1-6
+     - The bench result for the grant rule rests on simulation alone.
+     - low
+     - None in this revision: no formal check of the arbiter's grants (one
+       owner a bank, grants above the update read unchanged) was run.
+     - Sign-off's equivalence of the ECO netlist with the patched RTL only.

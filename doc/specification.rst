@@ -364,6 +364,23 @@ Bank ports go, in each cycle, to the layer read, then the W0 and W1
 write-throughs, the drains, first-pass writes, turbo update writes, prior
 reads, merge reads, the snapshot and, last, the output reads.
 
+A request that loses its bank, to a request above it or to a drain
+reservation, still keeps that bank from the requests below it in that cycle,
+which costs them at most a cycle. A dirty entry reserves its bank against the
+first-pass writes and every request below them until its drain is done. A
+merge reads the turbo update of a CB and then its APP value, in the same
+bank, and holds one update at a time, so the update read of the next CB is
+granted only together with the APP read of the CB before (the APP read ranks
+above it). Since release 1.1 (ECO 1), an update read that waits for that APP
+read keeps no bank. Before, it kept its bank for as long as the APP read
+waited, and in a slot that starts one or two cycles late (a sector after 257
+or 258 idle cycles) it held the snapshot's write for up to seven cycles, so
+the snapshot of ``P-2`` ended in cycle 49 (run r11). A snapshot read that
+waits for its write buffer still keeps its bank, which only the output reads
+below it can lose. The snapshot's written flags are complete by cycle 49,
+and the turbo detector's first prior read of ``P-2`` waits for the flag of
+its CB.
+
 With the CB order of the base matrix every layer reads a CB that the previous
 layer writes back exactly in the cycle after the write-back, or later. No
 hazard bubble is needed when the register file holds every dirty entry. The
@@ -691,3 +708,9 @@ for the Q delay line, called for by the hold repair of run r05). Runs r06 to
 r08 took it to a routed block without a further change. From here on, an RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with that reason in its commit and in the run that follows it.
+
+Functional ECO 1 is the only change since the freeze. It is kept as
+``eco/eco1.patch``, which the build applies to a copy of the RTL, and it
+changes one rule of the bank arbiter (section Cycle timetable). Its reason is
+the turbo feeder's assertion that the snapshot of ``P-2`` ends by cycle 47,
+which failed on a legal input, and its run is r11.
