@@ -177,6 +177,30 @@ $(ECO_EDIT): $(ECO)/patch/inputs.sha256
 $(ECO_REPAIRED): $(ECO)/layout/inputs.sha256
 	ECO_EDIT=$(ECO_EDIT) $(call layout,flow/eco1.tcl) 2>&1 | tee $(@D)/eco1.log
 
+# A SAT proof over every input and register state that the patched arbiter grants the requesters above
+# the snapshot as release 1.0's does, never gives one bank two owners, and changes the snapshot and output
+# grants only where an update read waits for its APP read. The bad case lets a granted update read keep no
+# bank either, and the proof must find two owners.
+PROOF := $(ECO)/proof
+prove_arbiter = for property in $(2); do \
+	  yosys -q -p "read_slang $(PROOF)/old.sv $(1) eco/proof/miter.sv --top miter; hierarchy -top miter; \
+	    proc; flatten; opt_clean; sat -prove $$property 1 -verify" > $(PROOF)/$$property.log 2>&1 \
+	    && echo "proved $$property" || { echo "not proved $$property"; status=1; }; \
+	done
+.PHONY: eco1-proof eco1-proof-bad
+eco1-proof: $(ECO_DESIGN)
+	mkdir -p $(PROOF)
+	$(PYTHON) scripts/arbiter_probe.py rtl/bank_arbiter.sv bank_arbiter_old > $(PROOF)/old.sv
+	$(PYTHON) scripts/arbiter_probe.py $(ECO)/rtl/bank_arbiter.sv bank_arbiter_new > $(PROOF)/new.sv
+	status=0; $(call prove_arbiter,$(PROOF)/new.sv,low_equal one_owner only_target); exit $$status
+
+eco1-proof-bad: $(ECO_DESIGN)
+	mkdir -p $(PROOF)
+	$(PYTHON) scripts/arbiter_probe.py rtl/bank_arbiter.sv bank_arbiter_old > $(PROOF)/old.sv
+	$(PYTHON) scripts/arbiter_probe.py $(ECO)/rtl/bank_arbiter.sv bank_arbiter_new --break-rule > $(PROOF)/broken.sv
+	status=0; $(call prove_arbiter,$(PROOF)/broken.sv,one_owner); test $$status -eq 1
+	grep -q 'proof did fail' $(PROOF)/one_owner.log
+
 # Which nets and layers the ECO wired anew, against release 1.0's DEF.
 .PHONY: eco1-changes
 eco1-changes: $(ECO_REPAIRED)
@@ -356,7 +380,7 @@ bench-eco1: $(ECO_DESIGN)
 
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make, in this order, and the first failure ends the run.
-CI_STEPS := test-model bench bench-eco1 bench-depth12 flow equiv early check-floorplan check-floorplan-bad
+CI_STEPS := test-model bench bench-eco1 eco1-proof eco1-proof-bad bench-depth12 flow equiv early check-floorplan check-floorplan-bad
 
 ci:
 	@start=$$SECONDS; \

@@ -248,6 +248,9 @@ test or run that covers it. Bench runs are named as ``+test=NAME``.
    * - ECO1-6
      - The bench result for the grant rule rests on simulation alone.
      - low
-     - None in this revision: no formal check of the arbiter's grants (one
-       owner a bank, grants above the update read unchanged) was run.
-     - Sign-off's equivalence of the ECO netlist with the patched RTL only.
+     - A SAT proof over every input and register state: the patched arbiter
+       grants requesters 0 to 7 as release 1.0's does, never gives a bank
+       two owners, and changes the snapshot and output grants only where an
+       update read waits for its APP read (``make eco1-proof``, with a
+       broken rule that must fail, ``make eco1-proof-bad``).
+     - ``make eco1-proof`` in CI.
