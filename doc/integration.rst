@@ -6,7 +6,8 @@ a flat hard block on ASAP7 with its clocks, resets, AXI4-Lite slave and scan
 chains, and the two copies share no signal. Each slave decodes a 12-bit
 address, and the interconnect gives each copy a 4 KiB window. The figures
 below come from the release run r10 (commit ``df28fd3``, RTL of ``598c974``),
-which passed sign-off.
+which passed sign-off. They describe release 1.0; release 1.1 (functional
+ECO 1) is not signed off yet, and its views are not for hand-off.
 
 .. image:: images/block.png
    :width: 420
@@ -559,10 +560,15 @@ after a change to the layout.
        without them.
    * - SPEF
      - SS, TT, FF
-     - Extracted by the router with sign-off's rules and cut resistances.
-       ASAP7 has one set of RC rules, and the three files hold the same
-       parasitics. They sum to 208.8 pF of net capacitance, against
-       191.4 pF in sign-off's own extraction (run r10).
+     - Release 1.0's views (run r10) were extracted by the router with
+       sign-off's rules and cut resistances: one set of parasitics in all
+       three files, 208.8 pF of net capacitance against 191.4 pF in
+       sign-off's own extraction. ``make signoff`` now hands off sign-off's
+       own extraction instead, one file a corner, so that the views, the
+       layout report and sign-off read the same parasitics. ASAP7 has one
+       set of RC rules, so the three are equal too (196.9 pF against the
+       router's 215.1 pF, 9.2% more, on run r11's ECO layout);
+       ``spef_source.txt`` beside the views says which was taken.
    * - SDC
      - func, shift
      - The constraints of each mode as our timer reads them on the routed

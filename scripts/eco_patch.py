@@ -6,8 +6,9 @@ import sys
 from collections import defaultdict
 
 import numpy as np
+import z3
 
-WORDS = 256
+WORDS = 1024
 # Clock pins reach their registers through the layout's tree and its copied clock gates, which the
 # patterns cannot follow; the tree is the release's and the ECO leaves it alone.
 CLOCK_PINS = {"CLK", "clk"}
@@ -169,10 +170,25 @@ class Design:
 
 # SIMULATION
 
+# Each source draws its bits with a weight that changes from block to block of patterns, so that
+# conditions which need many inputs at 1, or at 0, together still come up. Uniform
+# patterns alone let two nets that differ in such a condition pass for equal.
+WEIGHTS = (0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97)
+BLOCKS = 64
+
+
 def seeded(key):
+    # The bits of one bus share their weights, so that a whole bus can be mostly 0 or mostly 1 together.
+    bus = re.sub(r"\[\d+\]", "", key)
+    weight_digest = hashlib.blake2b(bus.encode(), digest_size=8).digest()
+    weights = np.random.default_rng(int.from_bytes(weight_digest, "little")).choice(WEIGHTS, size=BLOCKS)
     digest = hashlib.blake2b(key.encode(), digest_size=8).digest()
-    return np.random.default_rng(int.from_bytes(digest, "little")).integers(
-        0, 2 ** 63, size=WORDS, dtype=np.uint64) * np.uint64(2) + np.uint64(1 if digest[0] & 1 else 0)
+    rng = np.random.default_rng(int.from_bytes(digest, "little"))
+    words = []
+    for weight in weights:
+        bits = rng.random((WORDS // BLOCKS, 64)) < weight
+        words.append(np.packbits(bits, axis=1, bitorder="little").view(np.uint64).reshape(-1))
+    return np.concatenate(words)
 
 
 def simulate(design):
@@ -252,6 +268,97 @@ def endpoints(design):
     return points
 
 
+# PROOF
+# Patterns can miss a difference that needs a rare condition, so every claim that a register input kept
+# its function, and every old net that the new cone reuses, is proved by SAT. A claim that is not proved
+# within the time limit counts as false: the register is taken as changed, the net as different.
+PROOF_MS = 2000
+
+
+def parse_function(text, pins):
+    tokens = re.findall(r"[A-Za-z_][\w]*|[01]|[!*+()^]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return z3.Not(primary())
+        if token == "(":
+            value = expression()
+            if take() != ")":
+                raise ValueError("unbalanced function %s" % text)
+            return value
+        if token == "0":
+            return z3.BoolVal(False)
+        if token == "1":
+            return z3.BoolVal(True)
+        return pins[token]
+
+    def product():
+        value = primary()
+        while peek() in ("*", "^"):
+            operator = take()
+            other = primary()
+            value = z3.And(value, other) if operator == "*" else z3.Xor(value, other)
+        return value
+
+    def expression():
+        value = product()
+        while peek() == "+":
+            take()
+            value = z3.Or(value, product())
+        return value
+
+    value = expression()
+    if position != len(tokens):
+        raise ValueError("unread function %s" % text)
+    return value
+
+
+class Formal:
+    def __init__(self, design):
+        self.design = design
+        self.memo = {}
+
+    def net(self, name):
+        if name in self.memo:
+            return self.memo[name]
+        design = self.design
+        if re.match(r"\d+'b", name):
+            value = z3.BoolVal(name.endswith("1"))
+        elif name in design.ports and design.ports[name] == "input":
+            value = z3.Bool("port " + name)
+        elif name not in design.driver:
+            value = z3.BoolVal(False)
+        else:
+            cell_name, pin = design.driver[name]
+            master, pins = design.instances[cell_name]
+            if design.is_source_cell(cell_name):
+                value = z3.Bool("cell %s %s" % (cell_name, pin))
+            else:
+                cell = design.cells[master]
+                inputs = {input_pin: self.net(net) for input_pin, net in pins.items()
+                          if pin_direction(cell, input_pin) != "output"}
+                value = parse_function(cell["pins"][pin][1], inputs)
+        self.memo[name] = value
+        return value
+
+
+def proved_equal(first, second, inverted=False):
+    solver = z3.Solver()
+    solver.set("timeout", PROOF_MS)
+    solver.add(first == second if inverted else first != second)
+    return solver.check() == z3.unsat
+
+
 # PATCH
 
 def tcl_name(name):
@@ -271,6 +378,8 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist written from the routed database")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--changed-module", action="append", required=True,
+                        help="instance path of a module that the patch changes; registers it reaches are proved")
     parser.add_argument("--inverter", help="inverter master for cone nets that are the complement of a kept net")
     parser.add_argument("--tcl", required=True, help="edit script for the routed database")
     parser.add_argument("--report", required=True)
@@ -316,6 +425,37 @@ def main():
         if not np.array_equal(new_value[net], layout_value[layout_net]):
             changed.append(point)
 
+    # Inputs that the patterns found unchanged but that the changed modules reach are proved unchanged.
+    sys.setrecursionlimit(1000000)
+    new_formal = Formal(new)
+    layout_formal = Formal(layout)
+    reached = set()
+    stack = [net for name, (master, pins) in new.instances.items()
+             if any(name.startswith(module + ".") for module in arguments.changed_module)
+             for pin, net in pins.items() if pin_direction(cells[master], pin) == "output"]
+    while stack:
+        net = stack.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for name, _ in new.loads.get(net, []):
+            if new.is_source_cell(name):
+                continue
+            master, pins = new.instances[name]
+            stack.extend(pin_net for pin, pin_net in pins.items() if pin_direction(cells[master], pin) == "output")
+    proved = 0
+    for point, net in sorted(new_points.items()):
+        name, pin = point
+        if name == "port" or pin in CLOCK_PINS or point in changed or net not in reached:
+            continue
+        layout_net = layout.instances[name][1][pin]
+        if proved_equal(new_formal.net(net), layout_formal.net(layout_net)):
+            proved += 1
+        else:
+            changed.append(point)
+            print("eco_patch: %s/%s not proved unchanged" % point, flush=True)
+    changed.sort()
+
     # NETS THAT THE LAYOUT KEEPS
     # A net of the old synthesis serves the new cone where it has the same values on every pattern, or the
     # opposite ones behind a new inverter, and the layout still drives it from the same cell. Nets that the
@@ -327,8 +467,8 @@ def main():
         if layout.driver.get(net, (None,))[0] != driver or old.is_source_cell(driver):
             continue
         signature = layout_value[net]
-        ones = int(sum(bin(int(word)).count("1") for word in signature[:16]))
-        if ones < 32 or ones > 16 * 64 - 32:
+        ones = int(np.unpackbits(signature.view(np.uint8)).sum())
+        if ones < 256 or ones > WORDS * 64 - 256:
             continue
         reusable.setdefault(signature.tobytes(), net)
         inverted.setdefault((~signature).tobytes(), net)
@@ -342,6 +482,7 @@ def main():
     resolved = {}
     copied = []
     inverters = []
+    refuted = []
 
     def resolve(net):
         if net in resolved:
@@ -357,13 +498,16 @@ def main():
             resolved[net] = ("layout", layout_net_of_source(net))
             return resolved[net]
         key = new_value[net].tobytes()
-        if key in reusable:
+        if key in reusable and proved_equal(new_formal.net(net), layout_formal.net(reusable[key])):
             resolved[net] = ("layout", reusable[key])
             return resolved[net]
-        if key in inverted and arguments.inverter:
+        if key in inverted and arguments.inverter and \
+                proved_equal(new_formal.net(net), layout_formal.net(inverted[key]), inverted=True):
             resolved[net] = ("new", net)
             inverters.append((net, inverted[key]))
             return resolved[net]
+        if key in reusable or key in inverted:
+            refuted.append(net)
         resolved[net] = ("new", net)
         copied.append(driver)
         master, pins = new.instances[driver]
@@ -439,13 +583,16 @@ def main():
         handle.write("changed endpoints %d\n" % len(changed))
         handle.write("cells copied %d\n" % len(copied))
         handle.write("inverters added %d\n" % len(inverters))
+        handle.write("register inputs proved unchanged %d\n" % proved)
+        handle.write("equal patterns refuted by proof %d\n" % len(refuted))
         handle.write("cone inputs taken from the layout %d\n" % reused)
         for point in changed:
             handle.write("endpoint %s/%s\n" % point)
         for master, count in sorted(by_master.items()):
             handle.write("master %s %d\n" % (master, count))
-    print("eco_patch: %d changed endpoints, %d cells copied, %d inverters, %d cone inputs from the layout"
-          % (len(changed), len(copied), len(inverters), reused))
+    print("eco_patch: %d changed endpoints (%d more proved unchanged), %d cells copied, %d inverters, "
+          "%d cone inputs from the layout, %d pattern matches refuted"
+          % (len(changed), proved, len(copied), len(inverters), reused, len(refuted)))
 
 
 if __name__ == "__main__":
