@@ -371,13 +371,13 @@ first-pass writes and every request below them until its drain is done. A
 merge reads the turbo update of a CB and then its APP value, in the same
 bank, and holds one update at a time, so the update read of the next CB is
 granted only together with the APP read of the CB before (the APP read ranks
-above it). Since release 1.1 (ECO 1), an update read that waits for that APP
-read keeps no bank. Before, it kept its bank for as long as the APP read
-waited, and in a slot that starts one or two cycles late (a sector after 257
+above it). With ECO 1 (``eco/eco1.patch``), an update read that waits for
+that APP read keeps no bank. Before, it kept its bank for as long as the APP
+read waited, and in a slot that starts one or two cycles late (a sector after 257
 or 258 idle cycles) it held the snapshot's write for up to seven cycles, so
 the snapshot of ``P-2`` ended in cycle 49 (run r11). A snapshot read that
-waits for its write buffer still keeps its bank, which only the output reads
-below it can lose. The snapshot's written flags are complete by cycle 49,
+waits for its write buffer still keeps its bank from the output reads below
+it, which have until the end of the slot. The snapshot's written flags are complete by cycle 49,
 and the turbo detector's first prior read of ``P-2`` waits for the flag of
 its CB.
 
