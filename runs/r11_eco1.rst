@@ -210,11 +210,16 @@ checks on the ECO's layout. The flow and the ECO took about 25 minutes.
    PASS  lvs          7 of 7 items passed
    PASS  mutants      2 of 2 items passed
    PASS  drc          3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
 
 Antenna and rebuilt had nothing to judge. When this record was written, after
-two hours and 20 minutes, macros, routing, crossings and the timing group had
-not yet reported, and the own checks had not started. Its timing reports
-already gave setup +6.3 ps at SS, +195.5 at TT and +277.4 at FF, and hold
+two hours and 35 minutes, macros, routing, crossings, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record had not yet
+reported, and the own checks had not started. Slack passed at every corner
+in both modes, with setup +6.3 ps at SS, +195.5 at TT and +277.4 at FF, and hold
 +18.1, +15.0 and +3.3 ps (func mode), so the ECO's layout meets timing at
 sign-off. The own checks passed on the identical ECO layout built in the
 working tree (same DEF and netlist), with the layout tool's own SPEF in
