@@ -132,19 +132,22 @@ $(GDS): $(BUILD)/final/inputs.sha256
 # FUNCTIONAL ECO 1
 # Release 1.0's repaired database takes the RTL change in eco/eco1.patch. The patch is applied to a copy of
 # the RTL, which is synthesized as the release was. scripts/eco_patch.py finds the registers whose next state
-# changed and writes the edit that copies their fan-in cones into the database, reusing every net of the
-# release that computes the same function. flow/eco1.tcl makes the edit, sweeps the gates left dead, places
-# and repairs the new cells with the rest locked, and routes the changed nets.
+# changed and writes the edit that copies their fan-in cones into the database, reusing the nets of the
+# release that are proved to compute the same function. flow/eco1.tcl makes the edit, sweeps the gates left
+# dead, places and repairs the new cells with the rest locked, and routes the changed nets. The same script
+# then proves every register, macro and port input of the ECO's netlist equal to the patched synthesis
+# (ECO_EQUAL); eco1-check-bad runs that proof on release 1.0's netlist, which it must fail.
 ECO := $(BUILD)/eco1
 ECO_DESIGN := $(ECO)/design.json
 ECO_NETLIST := $(ECO)/synth/$(TOP).v
 ECO_EDIT := $(ECO)/patch/edit.tcl
 ECO_REPAIRED := $(ECO)/$(TOP).odb
 ECO_GDS := $(ECO)/final/$(TOP).gds
+ECO_EQUAL := $(ECO)/equal/report.txt
 LIB_FILES = $(shell printf 'source $(SETTINGS)\nputs $$lib_files\n' | tclsh)
 
-.PHONY: eco1 eco1-gds
-eco1: $(ECO_REPAIRED)
+.PHONY: eco1 eco1-gds eco1-check-bad
+eco1: $(ECO_REPAIRED) $(ECO_EQUAL)
 eco1-gds: $(ECO_GDS)
 
 $(ECO)/rtl/inputs.sha256: FORCE
@@ -155,7 +158,9 @@ $(ECO)/patch/inputs.sha256: $(NETLIST) $(ECO_NETLIST) $(REPAIRED) FORCE
 	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(REPAIRED:.odb=.v) scripts/eco_patch.py $(SETTINGS),)
 $(ECO)/layout/inputs.sha256: $(ECO_EDIT) $(REPAIRED) FORCE
 	$(call stamp,$(ECO_EDIT) $(REPAIRED:.odb=.def) flow/eco1.tcl flow/checks.tcl tools/eco_hooks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
-$(ECO)/final/inputs.sha256: $(ECO_REPAIRED) FORCE
+$(ECO)/equal/inputs.sha256: $(ECO_REPAIRED) $(ECO_NETLIST) FORCE
+	$(call stamp,$(ECO_REPAIRED:.odb=.v) $(ECO_NETLIST) scripts/eco_patch.py $(SETTINGS),)
+$(ECO)/final/inputs.sha256: $(ECO_REPAIRED) $(ECO_EQUAL) FORCE
 	$(call stamp,$(ECO_REPAIRED:.odb=.def) scripts/def_to_gds.py $(SETTINGS),)
 
 # The sign-off configuration of the ECO reads this copy of design.json, which names the patched RTL.
@@ -170,9 +175,24 @@ $(ECO_NETLIST): $(ECO)/synth/inputs.sha256
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO_DESIGN)'))['files']))" > $(@D)/rtl.f
 	$(call synthesize,$(@D)/rtl.f,$(SDC),$(@D)) 2>&1 | tee $(@D)/synth.log
 
+# Scan flops read scan_en, held at 0 as in the equivalence check; scan_out comes from the layout's chains,
+# which synthesis does not have, and the scan shift simulation checks it.
+ECO_PROOF_ARGS = $(addprefix --lib ,$(LIB_FILES)) --held scan_en --ignore-port scan_out
 $(ECO_EDIT): $(ECO)/patch/inputs.sha256
 	$(PYTHON) scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(REPAIRED:.odb=.v) \
-	  $(addprefix --lib ,$(LIB_FILES)) --inverter INVx1_ASAP7_75t_R --tcl $@ --report $(@D)/patch.txt
+	  $(ECO_PROOF_ARGS) --inverter INVx1_ASAP7_75t_R --work $(@D)/proof --tcl $@ --report $(@D)/patch.txt
+
+$(ECO_EQUAL): $(ECO)/equal/inputs.sha256
+	rm -f $@
+	$(PYTHON) scripts/eco_patch.py --check --new $(ECO_NETLIST) --layout $(ECO_REPAIRED:.odb=.v) \
+	  $(ECO_PROOF_ARGS) --work $(@D)/proof --report $@.part
+	mv $@.part $@
+
+eco1-check-bad: $(ECO_NETLIST) $(REPAIRED)
+	mkdir -p $(ECO)/equal-bad
+	$(PYTHON) scripts/eco_patch.py --check --new $(ECO_NETLIST) --layout $(REPAIRED:.odb=.v) \
+	  $(ECO_PROOF_ARGS) --work $(ECO)/equal-bad/proof --report $(ECO)/equal-bad/report.txt \
+	  && status=0 || status=$$?; echo "exit $$status"; test $$status -eq 3
 
 $(ECO_REPAIRED): $(ECO)/layout/inputs.sha256
 	ECO_EDIT=$(ECO_EDIT) $(call layout,flow/eco1.tcl) 2>&1 | tee $(@D)/eco1.log

@@ -270,7 +270,11 @@ foreach inst [$block getInsts] {
       incr added
     }
   } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
+    # The fill is taken out and put back, so a filler or decap may come back under the same name with
+    # another width; that is no resizing.
+    if {![string match FILLER* [dict get $start_masters $name]] && ![string match DECAP* [dict get $start_masters $name]]} {
+      incr resized
+    }
   }
 }
 set gone 0

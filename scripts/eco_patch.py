@@ -1,12 +1,13 @@
 import argparse
 import gzip
 import hashlib
+import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
 import numpy as np
-import z3
 
 WORDS = 1024
 # Clock pins reach their registers through the layout's tree and its copied clock gates, which the
@@ -144,7 +145,9 @@ def pin_direction(cell, pin):
 
 class Design:
     def __init__(self, path, cells):
-        self.ports, raw, self.assigns = read_netlist(path)
+        self.ports, raw, assigns = read_netlist(path)
+        # A port that the layout drives through an assign takes the assigned net's value.
+        self.alias = dict(assigns)
         self.instances = {}
         self.driver = {}
         self.loads = defaultdict(list)
@@ -191,13 +194,13 @@ def seeded(key):
     return np.concatenate(words)
 
 
-def simulate(design):
+def simulate(design, held=()):
     zero = np.zeros(WORDS, dtype=np.uint64)
     one = ~zero
     value = {}
     for port, direction in design.ports.items():
         if direction == "input":
-            value[port] = seeded("port " + port)
+            value[port] = zero if port in held else seeded("port " + port)
     waiting = {}
     ready = []
     for name, (master, pins) in design.instances.items():
@@ -270,13 +273,20 @@ def endpoints(design):
 
 # PROOF
 # Patterns can miss a difference that needs a rare condition, so every claim that a register input kept
-# its function, and every old net that the new cone reuses, is proved by SAT. A claim that is not proved
-# within the time limit counts as false: the register is taken as changed, the net as different.
-PROOF_MS = 2000
+# its function, and every old net that the new cone reuses, is proved. Both netlists become one
+# and-inverter graph whose inputs are the ports and the outputs of registers and macros, matched by
+# instance name; each claim is an output that is 0 where the claim holds. ABC's SAT sweeping merges the
+# nodes it proves equal, so a claim is proved where its output has become the constant 0. A claim left
+# undecided counts as false: the register is taken as changed and the net as different.
+ABC = "yosys-abc"
+ABC_CONFLICTS = 100000
 
 
-def parse_function(text, pins):
+def parse_function(text):
+    # Liberty function to a tree of ("and" | "or" | "xor", a, b), ("not", a), ("pin", name), ("const", bit).
     tokens = re.findall(r"[A-Za-z_][\w]*|[01]|[!*+()^]", text)
+    if "".join(tokens) != re.sub(r"\s+", "", text):
+        raise ValueError("unread characters in function %s" % text)
     position = 0
 
     def peek():
@@ -290,31 +300,30 @@ def parse_function(text, pins):
     def primary():
         token = take()
         if token == "!":
-            return z3.Not(primary())
+            return ("not", primary())
         if token == "(":
             value = expression()
             if take() != ")":
                 raise ValueError("unbalanced function %s" % text)
             return value
-        if token == "0":
-            return z3.BoolVal(False)
-        if token == "1":
-            return z3.BoolVal(True)
-        return pins[token]
+        if token in ("0", "1"):
+            return ("const", int(token))
+        if token is None or not re.match(r"[A-Za-z_]", token):
+            raise ValueError("unexpected %s in function %s" % (token, text))
+        return ("pin", token)
 
     def product():
         value = primary()
         while peek() in ("*", "^"):
             operator = take()
-            other = primary()
-            value = z3.And(value, other) if operator == "*" else z3.Xor(value, other)
+            value = ("and" if operator == "*" else "xor", value, primary())
         return value
 
     def expression():
         value = product()
         while peek() == "+":
             take()
-            value = z3.Or(value, product())
+            value = ("or", value, product())
         return value
 
     value = expression()
@@ -323,40 +332,181 @@ def parse_function(text, pins):
     return value
 
 
-class Formal:
-    def __init__(self, design):
+class Aig:
+    # Literals as in AIGER: 2 * variable, plus 1 for the complement; 0 and 1 are the constants.
+    def __init__(self):
+        self.inputs = 0
+        self.ands = []
+        self.table = {}
+        self.sealed = False
+
+    def input(self):
+        if self.ands:
+            raise ValueError("inputs must come before the first AND")
+        self.inputs += 1
+        return 2 * self.inputs
+
+    def conj(self, a, b):
+        if a < b:
+            a, b = b, a
+        if b == 0 or a == b ^ 1:
+            return 0
+        if b == 1 or a == b:
+            return a
+        key = (a, b)
+        if key not in self.table:
+            self.ands.append(key)
+            self.table[key] = 2 * (self.inputs + len(self.ands))
+        return self.table[key]
+
+    def disj(self, a, b):
+        return self.conj(a ^ 1, b ^ 1) ^ 1
+
+    def xor(self, a, b):
+        return self.disj(self.conj(a, b ^ 1), self.conj(a ^ 1, b))
+
+    def tree(self, node, pins):
+        kind = node[0]
+        if kind == "pin":
+            return pins[node[1]]
+        if kind == "const":
+            return node[1]
+        if kind == "not":
+            return self.tree(node[1], pins) ^ 1
+        a = self.tree(node[1], pins)
+        b = self.tree(node[2], pins)
+        return self.conj(a, b) if kind == "and" else self.disj(a, b) if kind == "or" else self.xor(a, b)
+
+    def write(self, path, outputs):
+        def number(value):
+            data = bytearray()
+            while value >= 0x80:
+                data.append((value & 0x7F) | 0x80)
+                value >>= 7
+            data.append(value)
+            return data
+        with open(path, "wb") as handle:
+            handle.write(("aig %d %d 0 %d %d\n" % (self.inputs + len(self.ands), self.inputs, len(outputs),
+                                                  len(self.ands))).encode())
+            handle.write("".join("%d\n" % literal for literal in outputs).encode())
+            body = bytearray()
+            for index, (a, b) in enumerate(self.ands):
+                left = 2 * (self.inputs + index + 1)
+                body += number(left - a)
+                body += number(a - b)
+            handle.write(bytes(body))
+
+
+class Graph:
+    # One netlist's nets as literals of a shared graph; sources are looked up in the layout's inputs.
+    def __init__(self, design, aig, source_literal, held):
         self.design = design
+        self.aig = aig
+        self.source_literal = source_literal
+        self.held = held
         self.memo = {}
+        self.trees = {}
 
-    def net(self, name):
-        if name in self.memo:
-            return self.memo[name]
+    def leaf(self, net):
         design = self.design
-        if re.match(r"\d+'b", name):
-            value = z3.BoolVal(name.endswith("1"))
-        elif name in design.ports and design.ports[name] == "input":
-            value = z3.Bool("port " + name)
-        elif name not in design.driver:
-            value = z3.BoolVal(False)
-        else:
-            cell_name, pin = design.driver[name]
-            master, pins = design.instances[cell_name]
-            if design.is_source_cell(cell_name):
-                value = z3.Bool("cell %s %s" % (cell_name, pin))
-            else:
-                cell = design.cells[master]
-                inputs = {input_pin: self.net(net) for input_pin, net in pins.items()
-                          if pin_direction(cell, input_pin) != "output"}
-                value = parse_function(cell["pins"][pin][1], inputs)
-        self.memo[name] = value
-        return value
+        if re.match(r"\d+'b", net):
+            return int(net.endswith("1"))
+        if net in self.held:
+            return 0
+        if net in design.ports and design.ports[net] == "input":
+            return self.source_literal(("port", net))
+        if net in design.alias:
+            return self.net(design.alias[net])
+        if net not in design.driver:
+            raise ValueError("undriven net %s" % net)
+        name, pin = design.driver[net]
+        if design.is_source_cell(name):
+            return self.source_literal((name, pin))
+        return None
+
+    def net(self, root):
+        design = self.design
+        stack = [root]
+        while stack:
+            net = stack[-1]
+            if net in self.memo:
+                stack.pop()
+                continue
+            literal = self.leaf(net)
+            if literal is not None:
+                self.memo[net] = literal
+                stack.pop()
+                continue
+            name, pin = design.driver[net]
+            master, pins = design.instances[name]
+            cell = design.cells[master]
+            inputs = {input_pin: input_net for input_pin, input_net in pins.items()
+                      if pin_direction(cell, input_pin) != "output"}
+            missing = [input_net for input_net in inputs.values() if input_net not in self.memo]
+            if missing:
+                # simulate() has already refused a netlist with a combinational loop.
+                stack.extend(missing)
+                continue
+            key = (master, pin)
+            if key not in self.trees:
+                self.trees[key] = parse_function(cell["pins"][pin][1])
+            self.memo[net] = self.aig.tree(self.trees[key], {p: self.memo[n] for p, n in inputs.items()})
+            stack.pop()
+        return self.memo[root]
 
 
-def proved_equal(first, second, inverted=False):
-    solver = z3.Solver()
-    solver.set("timeout", PROOF_MS)
-    solver.add(first == second if inverted else first != second)
-    return solver.check() == z3.unsat
+def sweep(aig, claims, folder, tag):
+    # Returns, for each claim literal, whether SAT sweeping reduced it to the constant 0.
+    if not claims:
+        return []
+    os.makedirs(folder, exist_ok=True)
+    source = os.path.join(folder, tag + ".aig")
+    result = os.path.join(folder, tag + ".swept.aig")
+    aig.write(source, claims)
+    if os.path.exists(result):
+        os.remove(result)
+    command = "&r %s; &st; &fraig -x -C %d; &st; &w %s" % (source, ABC_CONFLICTS, result)
+    run = subprocess.run([ABC, "-c", command], capture_output=True, text=True,
+                         env=dict(os.environ, TMPDIR="/tmp"))
+    with open(os.path.join(folder, tag + ".log"), "w") as handle:
+        handle.write(command + "\n" + run.stdout + run.stderr)
+    if run.returncode != 0 or not os.path.exists(result):
+        raise RuntimeError("ABC failed on %s (exit %d); see %s.log" % (source, run.returncode, tag))
+    with open(result, "rb") as handle:
+        header = handle.readline().split()
+        if header[0] != b"aig" or int(header[3]) != 0 or int(header[4]) != len(claims):
+            raise RuntimeError("ABC wrote %s with %s claims, not %d" % (result, header[4:5], len(claims)))
+        literals = [int(handle.readline()) for _ in claims]
+    return [literal == 0 for literal in literals]
+
+
+class Prover:
+    # The layout's ports and source outputs are the inputs; the new netlist's sources are matched by name.
+    def __init__(self, layout, new, held, folder):
+        self.aig = Aig()
+        self.folder = folder
+        inputs = {}
+        for port, direction in sorted(layout.ports.items()):
+            if direction == "input" and port not in held:
+                inputs[("port", port)] = self.aig.input()
+        for name, (master, pins) in sorted(layout.instances.items()):
+            if layout.is_source_cell(name):
+                for pin in sorted(pins):
+                    if pin_direction(layout.cells[master], pin) == "output":
+                        inputs[(name, pin)] = self.aig.input()
+
+        def source_literal(key):
+            if key not in inputs:
+                raise ValueError("%s.%s has no place in the layout" % key)
+            return inputs[key]
+        self.layout = Graph(layout, self.aig, source_literal, held)
+        self.new = Graph(new, self.aig, source_literal, held)
+
+    def prove(self, pairs, tag):
+        # pairs: (new net, layout net, inverted); the claim is new == layout, or new == !layout.
+        claims = [self.aig.xor(self.new.net(new_net), self.layout.net(layout_net) ^ int(inverted))
+                  for new_net, layout_net, inverted in pairs]
+        return sweep(self.aig, claims, self.folder, tag)
 
 
 # PATCH
@@ -373,98 +523,102 @@ def eco_name(name, prefix):
 
 def main():
     parser = argparse.ArgumentParser(description="Functional ECO: copy the fan-in cones of changed registers.")
-    parser.add_argument("--old", required=True, help="netlist synthesized from the frozen RTL")
+    parser.add_argument("--old", help="netlist synthesized from the frozen RTL")
     parser.add_argument("--new", required=True, help="netlist synthesized from the patched RTL")
     parser.add_argument("--layout", required=True, help="netlist written from the routed database")
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--held", action="append", default=[], help="input port held at 0 (scan_en)")
+    parser.add_argument("--ignore-port", action="append", default=[],
+                        help="output bus left out of the comparison (scan_out: the layout stitches the chains)")
+    parser.add_argument("--work", required=True, help="folder for the proof graphs and ABC's logs")
+    parser.add_argument("--check", action="store_true",
+                        help="only prove that every register, macro and port input of the layout equals the new "
+                             "netlist's; exit 3 if any is not proved (1 is an error)")
     parser.add_argument("--prefix", default="eco1_")
-    parser.add_argument("--changed-module", action="append", required=True,
-                        help="instance path of a module that the patch changes; registers it reaches are proved")
     parser.add_argument("--inverter", help="inverter master for cone nets that are the complement of a kept net")
-    parser.add_argument("--tcl", required=True, help="edit script for the routed database")
+    parser.add_argument("--tcl", help="edit script for the routed database")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    if not arguments.check and not (arguments.old and arguments.tcl):
+        parser.error("--old and --tcl are needed unless --check is given")
 
     masters = set()
     for path in (arguments.old, arguments.new, arguments.layout):
-        with open(path) as handle:
-            masters.update(re.findall(r"^\s+(\w+)\s+\\?\S+\s*\(", handle.read(), re.M))
+        if path:
+            with open(path) as handle:
+                masters.update(re.findall(r"^\s+(\w+)\s+\\?\S+\s*\(", handle.read(), re.M))
     masters -= {"module", "input", "output", "wire", "assign", "inout"}
     cells = read_cells(arguments.lib, masters)
 
-    old = Design(arguments.old, cells)
     new = Design(arguments.new, cells)
     layout = Design(arguments.layout, cells)
-    old_value = simulate(old)
-    new_value = simulate(new)
-    layout_value = simulate(layout)
+    held = set(arguments.held)
+    for port in held:
+        if layout.ports.get(port) != "input":
+            raise ValueError("held port %s is not an input of the layout" % port)
+    new_value = simulate(new, held)
+    layout_value = simulate(layout, held)
+    prover = Prover(layout, new, held, arguments.work)
 
     # CHANGED ENDPOINTS
-    # Both syntheses must have the same registers, macros and ports, and the ports the same values; an ECO
-    # here rewires no port. A register or macro input has changed where the new netlist gives other values
-    # than the layout. The layout must agree with the old synthesis everywhere, or it is not its layout.
-    old_points = endpoints(old)
+    # Both netlists must have the same registers, macros and ports. An input of a register or macro has
+    # changed unless it is proved equal to the layout's; a port that is not proved equal stops the ECO,
+    # which rewires no port. The patterns only cross-check the proof: a proved input on which they differ
+    # is an error of this script.
     new_points = endpoints(new)
-    if set(old_points) != set(new_points):
-        only = sorted(set(old_points) ^ set(new_points))[:10]
-        raise ValueError("registers, macros or ports differ between the netlists: %s" % only)
+    layout_points = endpoints(layout)
+    missing = sorted(point for point in new_points if point not in layout_points and point[1] not in CLOCK_PINS)
+    if missing or any(point[0] == "port" for point in set(layout_points) - set(new_points)):
+        raise ValueError("registers, macros or ports of the new netlist have no place in the layout: %s"
+                         % missing[:10])
+    pairs = []
+    points = []
+    for point, net in sorted(new_points.items()):
+        if point[1] in CLOCK_PINS:
+            continue
+        if point[0] == "port" and re.sub(r"\[\d+\]$", "", point[1]) in arguments.ignore_port:
+            continue
+        points.append(point)
+        pairs.append((net, layout_points[point], False))
+    proved = prover.prove(pairs, "endpoints")
     changed = []
-    for point, net in sorted(new_points.items()):
-        name, pin = point
-        if name == "port":
-            if not np.array_equal(new_value[net], old_value[old_points[point]]):
-                raise ValueError("output port %s changes; the ECO does not rewire ports" % pin)
-            continue
-        if pin in CLOCK_PINS:
-            continue
-        if name not in layout.instances or pin not in layout.instances[name][1]:
-            raise ValueError("%s/%s has no place in the layout" % point)
-        layout_net = layout.instances[name][1][pin]
-        if not np.array_equal(old_value[old_points[point]], layout_value[layout_net]):
-            raise ValueError("the layout differs from the old netlist at %s/%s" % point)
-        if not np.array_equal(new_value[net], layout_value[layout_net]):
+    for point, (net, layout_net, _), equal in zip(points, pairs, proved):
+        differs = not np.array_equal(new_value[net], layout_value[layout_net])
+        if equal and differs:
+            raise RuntimeError("%s/%s is proved equal but the patterns differ" % point)
+        if not equal:
             changed.append(point)
+    report = ["proof conflict limit %d" % ABC_CONFLICTS, "endpoints compared %d" % len(points),
+              "endpoints proved equal %d" % sum(proved)]
 
-    # Inputs that the patterns found unchanged but that the changed modules reach are proved unchanged.
-    sys.setrecursionlimit(1000000)
-    new_formal = Formal(new)
-    layout_formal = Formal(layout)
-    reached = set()
-    stack = [net for name, (master, pins) in new.instances.items()
-             if any(name.startswith(module + ".") for module in arguments.changed_module)
-             for pin, net in pins.items() if pin_direction(cells[master], pin) == "output"]
-    while stack:
-        net = stack.pop()
-        if net in reached:
-            continue
-        reached.add(net)
-        for name, _ in new.loads.get(net, []):
-            if new.is_source_cell(name):
-                continue
-            master, pins = new.instances[name]
-            stack.extend(pin_net for pin, pin_net in pins.items() if pin_direction(cells[master], pin) == "output")
-    proved = 0
-    for point, net in sorted(new_points.items()):
-        name, pin = point
-        if name == "port" or pin in CLOCK_PINS or point in changed or net not in reached:
-            continue
-        layout_net = layout.instances[name][1][pin]
-        if proved_equal(new_formal.net(net), layout_formal.net(layout_net)):
-            proved += 1
-        else:
-            changed.append(point)
-            print("eco_patch: %s/%s not proved unchanged" % point, flush=True)
-    changed.sort()
+    if arguments.check:
+        with open(arguments.report, "w") as handle:
+            handle.write("\n".join(report) + "\n")
+            for point in changed:
+                handle.write("not proved %s/%s\n" % point)
+        for point in changed[:20]:
+            print("eco_patch: %s/%s is not proved equal" % point)
+        print("eco_patch: %d of %d inputs proved equal to the new netlist%s"
+              % (sum(proved), len(points), "" if not changed else "; CHECK FAILED"))
+        sys.exit(3 if changed else 0)
+
+    if any(name == "port" for name, _ in changed):
+        raise ValueError("output ports change (%s); the ECO does not rewire ports"
+                         % [pin for name, pin in changed if name == "port"][:10])
+    old = Design(arguments.old, cells)
+    old_value = simulate(old, held)
 
     # NETS THAT THE LAYOUT KEEPS
-    # A net of the old synthesis serves the new cone where it has the same values on every pattern, or the
-    # opposite ones behind a new inverter, and the layout still drives it from the same cell. Nets that the
-    # layout's repairs made are not taken: their loads and hold buffers were sized for their own paths.
-    # Nets that are nearly constant are left out, since few patterns tell them apart.
+    # A net of the old synthesis serves the new cone where it is proved equal, or opposite behind a new
+    # inverter, and the layout still drives it from the same cell. The patterns only propose the pairs.
+    # Nets that the layout's repairs made are not taken: their loads and hold buffers were sized for their
+    # own paths. Nets that are nearly constant are left out, since few patterns tell them apart.
     reusable = {}
     inverted = {}
     for net, (driver, _) in old.driver.items():
         if layout.driver.get(net, (None,))[0] != driver or old.is_source_cell(driver):
+            continue
+        if not np.array_equal(old_value[net], layout_value[net]):
             continue
         signature = layout_value[net]
         ones = int(np.unpackbits(signature.view(np.uint8)).sum())
@@ -473,53 +627,79 @@ def main():
         reusable.setdefault(signature.tobytes(), net)
         inverted.setdefault((~signature).tobytes(), net)
 
+    cone = []
+    seen = set()
+    stack = [new_points[point] for point in changed]
+    while stack:
+        net = stack.pop()
+        if net in seen or net not in new.driver:
+            continue
+        seen.add(net)
+        driver, _ = new.driver[net]
+        if new.is_source_cell(driver):
+            continue
+        cone.append(net)
+        master, pins = new.instances[driver]
+        stack.extend(input_net for pin, input_net in pins.items() if pin_direction(cells[master], pin) != "output")
+    candidates = []
+    for net in sorted(cone):
+        key = new_value[net].tobytes()
+        if key in reusable:
+            candidates.append((net, reusable[key], False))
+        elif key in inverted and arguments.inverter:
+            candidates.append((net, inverted[key], True))
+    proved_pairs = prover.prove(candidates, "cone")
+    equal_net = {}
+    for (net, layout_net, inverse), equal in zip(candidates, proved_pairs):
+        if equal:
+            equal_net[net] = (layout_net, inverse)
+    refuted = len(candidates) - len(equal_net)
+    report += ["cone nets %d" % len(cone), "cone nets with an equal layout net by the patterns %d" % len(candidates),
+               "of them not proved %d" % refuted]
+
     def layout_net_of_source(net):
         name, pin = new.driver[net]
-        if name not in layout.instances or pin not in layout.instances[name][1]:
-            raise ValueError("source %s.%s has no place in the layout" % (name, pin))
         return layout.instances[name][1][pin]
 
     resolved = {}
     copied = []
     inverters = []
-    refuted = []
 
-    def resolve(net):
-        if net in resolved:
-            return resolved[net]
-        if re.match(r"\d+'b", net):
-            raise ValueError("constant input %s in the cone" % net)
-        if net in new.ports:
-            raise ValueError("port %s feeds the cone directly" % net)
-        if net not in new.driver:
-            raise ValueError("undriven net %s in the cone" % net)
-        driver, _ = new.driver[net]
-        if new.is_source_cell(driver):
-            resolved[net] = ("layout", layout_net_of_source(net))
-            return resolved[net]
-        key = new_value[net].tobytes()
-        if key in reusable and proved_equal(new_formal.net(net), layout_formal.net(reusable[key])):
-            resolved[net] = ("layout", reusable[key])
-            return resolved[net]
-        if key in inverted and arguments.inverter and \
-                proved_equal(new_formal.net(net), layout_formal.net(inverted[key]), inverted=True):
+    def resolve(root):
+        stack = [root]
+        while stack:
+            net = stack.pop()
+            if net in resolved:
+                continue
+            if re.match(r"\d+'b", net):
+                raise ValueError("constant input %s in the cone" % net)
+            if net in new.ports:
+                raise ValueError("port %s feeds the cone directly" % net)
+            if net not in new.driver:
+                raise ValueError("undriven net %s in the cone" % net)
+            driver, _ = new.driver[net]
+            if new.is_source_cell(driver):
+                resolved[net] = ("layout", layout_net_of_source(net))
+                continue
+            if net in equal_net:
+                layout_net, inverse = equal_net[net]
+                if not inverse:
+                    resolved[net] = ("layout", layout_net)
+                else:
+                    resolved[net] = ("new", net)
+                    inverters.append((net, layout_net))
+                continue
             resolved[net] = ("new", net)
-            inverters.append((net, inverted[key]))
-            return resolved[net]
-        if key in reusable or key in inverted:
-            refuted.append(net)
-        resolved[net] = ("new", net)
-        copied.append(driver)
-        master, pins = new.instances[driver]
-        for pin, input_net in pins.items():
-            if pin_direction(cells[master], pin) != "output":
-                resolve(input_net)
-        return resolved[net]
+            copied.append(driver)
+            master, pins = new.instances[driver]
+            stack.extend(input_net for pin, input_net in pins.items() if pin_direction(cells[master], pin) != "output")
 
-    sys.setrecursionlimit(100000)
     targets = {}
     for point in changed:
-        targets[point] = resolve(new_points[point])
+        resolve(new_points[point])
+        targets[point] = resolved[new_points[point]]
+    copied.sort()
+    inverters.sort()
 
     # EDIT SCRIPT
     lines = ["set eco_block [ord::get_db_block]", "set eco_db [ord::get_db]", "set eco_new_insts {}",
@@ -578,21 +758,16 @@ def main():
     by_master = defaultdict(int)
     for driver in copied:
         by_master[new.instances[driver][0]] += 1
+    report += ["patterns %d" % (WORDS * 64), "changed endpoints %d" % len(changed), "cells copied %d" % len(copied),
+               "inverters added %d" % len(inverters), "cone inputs taken from the layout %d" % reused]
     with open(arguments.report, "w") as handle:
-        handle.write("patterns %d\n" % (WORDS * 64))
-        handle.write("changed endpoints %d\n" % len(changed))
-        handle.write("cells copied %d\n" % len(copied))
-        handle.write("inverters added %d\n" % len(inverters))
-        handle.write("register inputs proved unchanged %d\n" % proved)
-        handle.write("equal patterns refuted by proof %d\n" % len(refuted))
-        handle.write("cone inputs taken from the layout %d\n" % reused)
+        handle.write("\n".join(report) + "\n")
         for point in changed:
             handle.write("endpoint %s/%s\n" % point)
         for master, count in sorted(by_master.items()):
             handle.write("master %s %d\n" % (master, count))
-    print("eco_patch: %d changed endpoints (%d more proved unchanged), %d cells copied, %d inverters, "
-          "%d cone inputs from the layout, %d pattern matches refuted"
-          % (len(changed), proved, len(copied), len(inverters), reused, len(refuted)))
+    print("eco_patch: %d changed endpoints, %d cells copied, %d inverters, %d cone inputs from the layout, "
+          "%d pattern matches not proved" % (len(changed), len(copied), len(inverters), reused, refuted))
 
 
 if __name__ == "__main__":
