@@ -25,4 +25,4 @@ except = [
   "u_sched.u_feeder.snapshot_write_access", "u_sched.u_feeder.snapshot_write_access$*",
   "u_sched.u_feeder.snapshot_pending[*",
 ]
-reason = "ECO 1 changes the next state of these 61 registers (the arbiter's grant rule, and the turbo feeder and access tag that read its grants): their fan-in cones are copied in as cells named eco1_*, the gates left dead are swept, and the 44 of them whose outputs have room take their clock one buffer (eco1_skew*) later"
+reason = "ECO 1 changes the next state of these 66 registers (the arbiter's grant rule, and the turbo feeder and access tag that read its grants; every other register, macro and port input is proved unchanged by scripts/eco_patch.py): their fan-in cones are copied in as cells named eco1_*, the gates left dead are swept, and the 62 of them whose outputs have room take their clock one buffer (eco1_skew*, one on each of 7 leaves) later"
