@@ -164,8 +164,9 @@ legalize_changed
 # A register that the new cone feeds takes its clock one buffer later where setup into it misses and its
 # own outputs and hold into it have room. Release 1.0 left the arbiter's bank address registers over 450
 # ps at their outputs and 50 ps of hold, against 17 to 40 ps of setup into them. Each clock leaf gets one
-# buffer in front of the chosen pins.
-set skew_buffer BUFx2_ASAP7_75t_R
+# buffer in front of the chosen pins, of the tree's own cell: run r12's BUFx2 drove up to nine clock pins
+# of a leaf and left them at 98.6 ps of slew at TT, where the limit is 60.
+set skew_buffer $clock_buffer
 set skew_setup_room 80                        ;# ps, setup slack from the register
 set skew_hold_room 40                         ;# ps, hold slack into the register
 set skew_leaves [dict create]
