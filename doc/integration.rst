@@ -5,9 +5,15 @@ The SoC holds two copies of ``lawu_jdd``, one for each actuator. Each copy is
 a flat hard block on ASAP7 with its clocks, resets, AXI4-Lite slave and scan
 chains, and the two copies share no signal. Each slave decodes a 12-bit
 address, and the interconnect gives each copy a 4 KiB window. The figures
-below come from the release run r10 (commit ``df28fd3``, RTL of ``598c974``),
-which passed sign-off. They describe release 1.0; release 1.1 (functional
-ECO 1) is not signed off yet, and its views are not for hand-off.
+below describe release 1.1 (functional ECO 1 on release 1.0's routed
+database), from its run r12 (commit ``8f77673``), unless they name run r10
+(release 1.0, commit ``df28fd3``). Release 1.1 is not signed off: run r12
+failed one sign-off check, the slew at the clock pins behind the ECO's skew
+buffers (section Sign-off), so its views are not yet for hand-off and
+release 1.0's remain the signed-off ones. The ECO
+left the outline, pins, macros, supply straps and scan chains as they were
+(sign-off's frozen check), so the figures of those sections are release
+1.0's and hold for both releases.
 
 .. image:: images/block.png
    :width: 420
@@ -205,9 +211,10 @@ between them passes a ``sync_2ff`` with held data and is bounded to one core
 period, clock latency ignored. Both enter on the north edge (``clk`` at x =
 97.452 um, ``s_axi_aclk`` at x = 94.524 um, run r10) and drive trees of
 BUFx12 inside the block. The tree builder may copy clock gates to bring a
-gated branch closer to its flops. In run r10 the ``clk`` tree holds 1,140
-buffers and 67 clock gates in 9 levels, and the ``s_axi_aclk`` tree 20
-buffers in 3 levels (layout report).
+gated branch closer to its flops. In run r12 the ``clk`` tree holds 1,147
+buffers (1,140 in release 1.0 and the 7 that ECO 1 added to give 62 of its
+registers a later clock) and 67 clock gates in 9 levels, and the
+``s_axi_aclk`` tree 20 buffers in 3 levels (layout report).
 
 Each of the twelve SRAM clock pins (two on each metrics register file) has a
 BUFx12 of its own. The buffer is placed beside the nearest flop on the same
@@ -221,59 +228,61 @@ over the rising-edge registers of the clock. SRAM clock pins and clock gates
 are left out. No SRAM pin loads a net that reaches these registers, and we do
 not count these figures as estimates.
 
-.. list-table:: Routed clock trees (run r10, sign-off timing)
+.. list-table:: Routed clock trees (mean: run r10, sign-off timing; earliest, latest and spread: run r12, layout report on sign-off's extraction)
    :header-rows: 1
-   :widths: 16 10 10 16 16 16 16
+   :widths: 16 10 18 18 18 18
 
    * - Clock
      - Corner
-     - Registers
      - Insertion, mean (ps)
      - Earliest (ps)
      - Latest (ps)
      - Spread (ps)
    * - ``clk``
      - SS
-     - 29,266
      - 431
-     - 395
-     - 486
-     - 91
+     - 363
+     - 564
+     - 181
    * - ``clk``
      - TT
-     - 29,266
      - 308
-     - 276
-     - 356
-     - 80
+     - 254
+     - 415
+     - 149
    * - ``clk``
      - FF
-     - 29,266
      - 238
-     - 206
-     - 283
-     - 77
+     - 192
+     - 329
+     - 132
    * - ``s_axi_aclk``
      - SS
-     - 274
      - 137
-     - 133
-     - 139
-     - 6
+     - 124
+     - 164
+     - 26
    * - ``s_axi_aclk``
      - TT
-     - 274
      - 95
-     - 93
-     - 99
-     - 6
+     - 87
+     - 113
+     - 20
    * - ``s_axi_aclk``
      - FF
-     - 274
      - 72
-     - 69
-     - 76
-     - 7
+     - 65
+     - 84
+     - 17
+
+The mean is release 1.0's and was not measured again in run r12: the ECO
+moved the clock of 62 of the 29,266 ``clk`` registers, none of them on a port
+path. The latest arrivals and the spread on ``clk`` grew with those 62
+registers, which the ECO clocks one buffer later on purpose (useful skew).
+The layout report takes the earliest and latest over rise and fall with
+the derates, where the mean column takes the midpoint of early and late, so
+the columns differ in method; run r10's layout report gave a spread of
+91.2 ps on ``clk`` at SS.
 
 The registers on port paths lie within 38 ps of the mean on ``clk`` (224
 registers, limit 50 ps) and within 4.1 ps on ``s_axi_aclk`` (96 registers,
@@ -430,7 +439,8 @@ shift period.
   test patterns must follow the netlist's polarity.
 * No chain ends on a synchroniser's first stage.
 * A gate-level shift of 256 bits through each of the 16 chains of the routed
-  netlist passed on run r10, with no mismatch and no unknown bit.
+  netlist passed on run r10 and again on release 1.1's ECO netlist (run
+  r12), with no mismatch and no unknown bit.
 
 Supply
 ------
@@ -534,9 +544,10 @@ r10, estimate).
 Views
 -----
 
-``make views`` writes the hand-off views from the routed block and its GDS into
-``build/flow/views``, which is not committed. The views must be written again
-after a change to the layout.
+``make signoff`` writes release 1.1's hand-off views from the ECO's routed
+database and its GDS into ``build/flow/eco1/views`` (``make views`` writes
+release 1.0's into ``build/flow/views``); neither folder is committed. The
+views must be written again after a change to the layout.
 
 .. list-table:: Views
    :header-rows: 1
@@ -560,15 +571,14 @@ after a change to the layout.
        without them.
    * - SPEF
      - SS, TT, FF
-     - Release 1.0's views (run r10) were extracted by the router with
-       sign-off's rules and cut resistances: one set of parasitics in all
-       three files, 208.8 pF of net capacitance against 191.4 pF in
-       sign-off's own extraction. ``make signoff`` now hands off sign-off's
-       own extraction instead, one file a corner, so that the views, the
-       layout report and sign-off read the same parasitics. ASAP7 has one
-       set of RC rules, so the three are equal too (196.9 pF against the
-       router's 215.1 pF, 9.2% more, on run r11's ECO layout);
-       ``spef_source.txt`` beside the views says which was taken.
+     - Sign-off's own extraction, one file a corner, so that the views, the
+       layout report and sign-off read the same parasitics;
+       ``spef_source.txt`` beside the views says which was taken. ASAP7 has
+       one set of RC rules, so the three files are equal: 197.4 pF of net
+       capacitance at SS, TT and FF alike, against 215.6 pF (9.2% more) in
+       the router's own extraction of the same layout (run r12). Release
+       1.0's views (run r10) carried the router's extraction, 208.8 pF
+       against sign-off's 191.4 pF.
    * - SDC
      - func, shift
      - The constraints of each mode as our timer reads them on the routed
@@ -595,13 +605,14 @@ model cell's arcs by itself. A timer that does not must derate the model cell
 by hand, with ``set_timing_derate -cell_delay`` on its library cell. With the
 derates in place, the SS and FF models match flat timing of the netlist and
 SPEF within 2.1 ps, setup and hold, on the paths of every data and scan port
-(run r10, worst at SS on the hold of ``s_axi_bready``, 0.8 ps at FF).
+(run r12, worst at SS on the hold of ``s_axi_bready``, 2.0 ps, and 0.8 ps at
+FF).
 
 The models cannot express the resets' bound. ``rst_n`` and ``s_axi_aresetn``
 are timed by ``set_max_delay -ignore_clock_latency`` alone, while the model's
 setup arc at a reset pin counts the clock tree up to the synchroniser. Both
-therefore read optimistic at the top (``rst_n`` by 355 ps and
-``s_axi_aresetn`` by 112 ps at SS, run r10). Both pins are asynchronous and
+therefore read optimistic at the top (``rst_n`` by 355 ps at SS in run r12,
+and ``s_axi_aresetn`` by 112 ps at SS in run r10). Both pins are asynchronous and
 reach only a synchroniser inside the block (section Resets). The SoC
 therefore does not time them against our clocks, and the bound of section
 Resets is the one that counts.
@@ -609,40 +620,43 @@ Resets is the one that counts.
 Sign-off
 --------
 
-Run r10 passes sign-off (verdict PASS, 27 checks passed and the rest not
-applicable). Setup, hold, slew and capacitance pass at all three corners in
-both modes, and the scan ports' func budgets are part of the sign-off limits.
-No port needs more hold from the SoC than the budgets above.
+Run r12 did not pass sign-off for release 1.1: the ``clocks`` check failed
+on 31 register clock pins over the 60 ps slew limit at TT, all behind the
+BUFx2 that ECO 1 put in front of the registers it clocks later. The verdict was SIGNOFF FAIL: 28 checks passed and 1 failed.
+Setup, hold, data slew and capacitance pass at all three corners in both
+modes, and the scan ports' func budgets are part of the sign-off limits. No
+port needs more hold from the SoC than the budgets above. Run r10 passed
+sign-off for release 1.0 (27 checks passed and the rest not applicable).
 
-.. list-table:: Worst margins (run r10, sign-off)
+.. list-table:: Worst margins (run r12, sign-off; run r10 in brackets)
    :header-rows: 1
-   :widths: 26 14 16 44
+   :widths: 26 18 12 44
 
    * - Check
      - Worst
      - Limit
      - Where
    * - Setup, SS (estimate)
-     - +10.0 ps
+     - +4.2 ps (+10.0)
      - 0
-     - into the write data of an APP bank
+     - from a register-file entry into an APP bank SRAM
    * - Hold, FF
-     - +6.2 ps
+     - +2.5 ps (+6.2)
      - 0
-     - between two lane registers
+     - from a lane delay register into a register-file entry
    * - Clock slew, TT
-     - 46.2 ps
+     - 98.6 ps, not met (46.2 ps)
      - 60 ps
-     - register clock pin in the lanes
+     - clock pin of a register behind an ECO skew buffer
    * - Slew, SS
-     - 234.5 ps
+     - 280.4 ps (234.5 ps)
      - 320 ps
-     - cell input in the lanes
+     - input of a repair buffer
 
 The setup margin is an estimate, because the path ends at an SRAM and rests
 on its typical view.
 
-* Sign-off's DRC ran its deck on 114 of the die's 570 windows (run r10),
+* Sign-off's DRC ran its deck on 114 of the die's 570 windows (runs r10 and r12),
   and the SRAM cells have no layout to check.
 * Power and static drop rest on the SRAMs' typical Liberty and 2.5 mW a macro
   (section Power), and the drop on our model of the bumps (section Supply).
