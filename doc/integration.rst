@@ -6,19 +6,17 @@ a flat hard block on ASAP7 with its clocks, resets, AXI4-Lite slave and scan
 chains, and the two copies share no signal. Each slave decodes a 12-bit
 address, and the interconnect gives each copy a 4 KiB window. The figures
 below describe release 1.1 (functional ECO 1 on release 1.0's routed
-database), from its run r12 (commit ``8f77673``), unless they name run r10
-(release 1.0, commit ``df28fd3``). Release 1.1 is not signed off: run r12
-failed one sign-off check, the slew at the clock pins behind the ECO's skew
-buffers (section Sign-off), so its views are not yet for hand-off and
-release 1.0's remain the signed-off ones. The ECO
-left the outline, pins, macros, supply straps and scan chains as they were
-(sign-off's frozen check), so the figures of those sections are release
+database), from its sign-off run r13 (commit ``6d8183c``), unless they name
+run r10 (release 1.0, commit ``df28fd3``). Release 1.1 passed sign-off in
+run r13 (section Sign-off), and its views are the ones for hand-off. The
+ECO left the outline, pins, macros, supply straps and scan chains as they
+were (sign-off's frozen check), so the figures of those sections are release
 1.0's and hold for both releases.
 
 .. image:: images/block.png
    :width: 420
 
-The picture shows the routed block of run r10: the standard cells coloured by
+The picture shows the routed block of run r13 (release 1.1): the standard cells coloured by
 unit, the ten SRAM macros, and the pin groups on the die edge. Routing is left
 out.
 
@@ -211,9 +209,9 @@ between them passes a ``sync_2ff`` with held data and is bounded to one core
 period, clock latency ignored. Both enter on the north edge (``clk`` at x =
 97.452 um, ``s_axi_aclk`` at x = 94.524 um, run r10) and drive trees of
 BUFx12 inside the block. The tree builder may copy clock gates to bring a
-gated branch closer to its flops. In run r12 the ``clk`` tree holds 1,147
+gated branch closer to its flops. In run r13 the ``clk`` tree holds 1,147
 buffers (1,140 in release 1.0 and the 7 that ECO 1 added to give 62 of its
-registers a later clock) and 67 clock gates in 9 levels, and the
+registers a later clock, each a BUFx12) and 67 clock gates in 9 levels, and the
 ``s_axi_aclk`` tree 20 buffers in 3 levels (layout report).
 
 Each of the twelve SRAM clock pins (two on each metrics register file) has a
@@ -228,7 +226,7 @@ over the rising-edge registers of the clock. SRAM clock pins and clock gates
 are left out. No SRAM pin loads a net that reaches these registers, and we do
 not count these figures as estimates.
 
-.. list-table:: Routed clock trees (mean: run r10, sign-off timing; earliest, latest and spread: run r12, layout report on sign-off's extraction)
+.. list-table:: Routed clock trees (mean: run r13, sign-off timing; earliest, latest and spread: run r13, layout report on sign-off's extraction)
    :header-rows: 1
    :widths: 16 10 18 18 18 18
 
@@ -240,22 +238,22 @@ not count these figures as estimates.
      - Spread (ps)
    * - ``clk``
      - SS
-     - 431
-     - 363
-     - 564
-     - 181
+     - 432
+     - 364
+     - 568
+     - 185
    * - ``clk``
      - TT
-     - 308
+     - 309
      - 254
-     - 415
-     - 149
+     - 419
+     - 153
    * - ``clk``
      - FF
-     - 238
+     - 239
      - 192
-     - 329
-     - 132
+     - 333
+     - 136
    * - ``s_axi_aclk``
      - SS
      - 137
@@ -275,18 +273,19 @@ not count these figures as estimates.
      - 84
      - 17
 
-The mean is release 1.0's and was not measured again in run r12: the ECO
-moved the clock of 62 of the 29,266 ``clk`` registers, none of them on a port
-path. The latest arrivals and the spread on ``clk`` grew with those 62
+The mean is sign-off's clock arrival figure of run r13 (release 1.0's, run
+r10, was 431, 308 and 238 ps on ``clk``): the ECO moved the clock of 62 of
+the 29,266 ``clk`` registers, none of them on a port path. The latest arrivals and the spread on ``clk`` grew with those 62
 registers, which the ECO clocks one buffer later on purpose (useful skew).
 The layout report takes the earliest and latest over rise and fall with
 the derates, where the mean column takes the midpoint of early and late, so
-the columns differ in method; run r10's layout report gave a spread of
-91.2 ps on ``clk`` at SS.
+the columns differ in method. The same report on release 1.0's layout
+(with the sign-off extraction of the base configuration's run r12) gives
+363.5 to 548.8 ps and a spread of 167.6 ps on ``clk`` at SS.
 
-The registers on port paths lie within 38 ps of the mean on ``clk`` (224
-registers, limit 50 ps) and within 4.1 ps on ``s_axi_aclk`` (96 registers,
-limit 100 ps) at all three corners (run r10). The port budgets below count
+The registers on port paths lie within 47.1 ps of the mean on ``clk`` at SS,
+41.7 at TT and 37.7 at FF (224 registers, limit 50 ps), and within 4.1 ps on
+``s_axi_aclk`` (96 registers, limit 100 ps) at all three corners (run r13). The port budgets below count
 from that mean. The SoC therefore balances the flops of the front end, the
 formatter and the AXI interconnect to the mean insertion, not to our clock
 pins. For its tree builder, each copy's ``clk`` and ``s_axi_aclk`` pins are
@@ -439,8 +438,8 @@ shift period.
   test patterns must follow the netlist's polarity.
 * No chain ends on a synchroniser's first stage.
 * A gate-level shift of 256 bits through each of the 16 chains of the routed
-  netlist passed on run r10 and again on release 1.1's ECO netlist (run
-  r12), with no mismatch and no unknown bit.
+  netlist passed on run r10 and again on release 1.1's ECO netlist (runs
+  r12 and r13), with no mismatch and no unknown bit.
 
 Supply
 ------
@@ -488,7 +487,7 @@ bump is moved onto the nearest M9 strap of its net and feeds it through a
 16 um pad at points 4 um apart. The die holds 20 bumps of each net with 95
 feed points, and the supply is ideal at those points.
 
-.. list-table:: Static drop on the workload (run r10, sign-off, estimate)
+.. list-table:: Static drop on the workload (run r13, sign-off, estimate)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -496,7 +495,7 @@ feed points, and the supply is ideal at those points.
      - Drop
      - Worst at
    * - VDD
-     - 1.62% (11.4 mV)
+     - 1.63% (11.4 mV)
      - ``u_det_turbo.u_metrics.u_macro``
    * - VSS
      - 1.48% (10.4 mV)
@@ -518,7 +517,7 @@ at 1.0 GHz. It is an estimate. The SRAM models carry only the power that their
 typical Liberty states, to which we add 2.5 mW for each SRAM, and the activity
 comes from a simulation without cell delays, which leaves out glitch power.
 
-.. list-table:: Power of one copy at TT on the workload (run r10, sign-off,
+.. list-table:: Power of one copy at TT on the workload (run r13, sign-off,
    estimate)
    :header-rows: 1
    :widths: 60 40
@@ -526,20 +525,20 @@ comes from a simulation without cell delays, which leaves out glitch power.
    * - Group
      - mW
    * - SRAM macros, Liberty and 2.5 mW each
-     - 60.9
+     - 60.7
    * - Sequential cells
-     - 40.9
+     - 40.7
    * - Combinational cells
-     - 26.5
+     - 28.5
    * - Clock network
-     - 13.3
+     - 13.4
    * - Total
-     - 141.6
+     - 143.2
    * - of which leakage
-     - 1.4
+     - 1.5
 
-Two copies draw 283 mW, and one copy comes to 2.6 W/mm2 over its die (run
-r10, estimate).
+Two copies draw 286 mW, and one copy comes to 2.6 W/mm2 over its die (run
+r13, estimate). Release 1.0 drew 141.6 mW a copy (run r10).
 
 Views
 -----
@@ -574,9 +573,9 @@ views must be written again after a change to the layout.
      - Sign-off's own extraction, one file a corner, so that the views, the
        layout report and sign-off read the same parasitics;
        ``spef_source.txt`` beside the views says which was taken. ASAP7 has
-       one set of RC rules, so the three files are equal: 197.4 pF of net
-       capacitance at SS, TT and FF alike, against 215.6 pF (9.2% more) in
-       the router's own extraction of the same layout (run r12). Release
+       one set of RC rules, so the three files are equal: 196.9 pF of net
+       capacitance at SS, TT and FF alike, against 215.1 pF (9.3% more) in
+       the router's own extraction of the same layout (run r13). Release
        1.0's views (run r10) carried the router's extraction, 208.8 pF
        against sign-off's 191.4 pF.
    * - SDC
@@ -605,13 +604,13 @@ model cell's arcs by itself. A timer that does not must derate the model cell
 by hand, with ``set_timing_derate -cell_delay`` on its library cell. With the
 derates in place, the SS and FF models match flat timing of the netlist and
 SPEF within 2.1 ps, setup and hold, on the paths of every data and scan port
-(run r12, worst at SS on the hold of ``s_axi_bready``, 2.0 ps, and 0.8 ps at
+(run r13, worst at SS on the hold of ``s_axi_bready``, 2.0 ps, and 0.8 ps at
 FF).
 
 The models cannot express the resets' bound. ``rst_n`` and ``s_axi_aresetn``
 are timed by ``set_max_delay -ignore_clock_latency`` alone, while the model's
 setup arc at a reset pin counts the clock tree up to the synchroniser. Both
-therefore read optimistic at the top (``rst_n`` by 355 ps at SS in run r12,
+therefore read optimistic at the top (``rst_n`` by 355 ps at SS in run r13,
 and ``s_axi_aresetn`` by 112 ps at SS in run r10). Both pins are asynchronous and
 reach only a synchroniser inside the block (section Resets). The SoC
 therefore does not time them against our clocks, and the bound of section
@@ -620,15 +619,14 @@ Resets is the one that counts.
 Sign-off
 --------
 
-Run r12 did not pass sign-off for release 1.1: the ``clocks`` check failed
-on 31 register clock pins over the 60 ps slew limit at TT, all behind the
-BUFx2 that ECO 1 put in front of the registers it clocks later. The verdict was SIGNOFF FAIL: 28 checks passed and 1 failed.
-Setup, hold, data slew and capacitance pass at all three corners in both
-modes, and the scan ports' func budgets are part of the sign-off limits. No
-port needs more hold from the SoC than the budgets above. Run r10 passed
-sign-off for release 1.0 (27 checks passed and the rest not applicable).
+Run r13 passed sign-off for release 1.1: SIGNOFF PASS, 29 checks passed and
+the rest not applicable. Setup, hold, data slew, capacitance and the clock-pin
+slew pass at all three corners in both modes, and the scan ports' func
+budgets are part of the sign-off limits. No port needs more hold from the
+SoC than the budgets above. Run r10 passed sign-off for release 1.0 (27
+checks passed and the rest not applicable).
 
-.. list-table:: Worst margins (run r12, sign-off; run r10 in brackets)
+.. list-table:: Worst margins (run r13, sign-off; run r10 in brackets)
    :header-rows: 1
    :widths: 26 18 12 44
 
@@ -637,26 +635,33 @@ sign-off for release 1.0 (27 checks passed and the rest not applicable).
      - Limit
      - Where
    * - Setup, SS (estimate)
-     - +4.2 ps (+10.0)
+     - +9.6 ps (+10.0)
      - 0
      - from a register-file entry into an APP bank SRAM
    * - Hold, FF
-     - +2.5 ps (+6.2)
+     - +0.6 ps (+6.2)
      - 0
-     - from a lane delay register into a register-file entry
+     - between two lanes registers; the capture clock arrives 69.5 ps after
+       the launch clock
    * - Clock slew, TT
-     - 98.6 ps, not met (46.2 ps)
+     - 46.3 ps (46.2 ps)
      - 60 ps
-     - clock pin of a register behind an ECO skew buffer
+     - clock pin of a lanes register
    * - Slew, SS
-     - 280.4 ps (234.5 ps)
+     - 270.8 ps (234.5 ps)
      - 320 ps
-     - input of a repair buffer
+     - input of a scheduler gate
+
+The hold margin at FF lies inside the block, between two registers on the
+same clock, and both clock paths share the tree up to the clock port. The
+SoC's tree ahead of the port adds the same delay to both and does not move
+it. A top that times the block flat should still see this path at about
++0.6 ps; it has not been timed at a top.
 
 The setup margin is an estimate, because the path ends at an SRAM and rests
 on its typical view.
 
-* Sign-off's DRC ran its deck on 114 of the die's 570 windows (runs r10 and r12),
+* Sign-off's DRC ran its deck on 114 of the die's 570 windows (runs r10, r12 and r13),
   and the SRAM cells have no layout to check.
 * Power and static drop rest on the SRAMs' typical Liberty and 2.5 mW a macro
   (section Power), and the drop on our model of the bumps (section Supply).
