@@ -30,7 +30,7 @@ REPAIRED := $(BUILD)/eco/$(TOP).odb
 GDS := $(BUILD)/final/$(TOP).gds
 
 # The own checks and the hand-off views judge CHECKED, the repaired database, and CHECKED_GDS, and write into
-# CHECKS_DIR. They default to release 1.0's layout; make signoff points them at the ECO's.
+# CHECKS_DIR.
 CHECKED ?= $(REPAIRED)
 CHECKED_GDS ?= $(GDS)
 CHECKS_DIR ?= $(BUILD)
@@ -38,7 +38,7 @@ CHECKS_DIR ?= $(BUILD)
 include views.mk
 
 .PHONY: flow synth floorplan pdn scan place stitch cts grt route eco gds signoff own-checks feed-points check-feed check-feed-bad block-picture routed-picture early check-floorplan check-floorplan-bad check-chains FORCE
-.PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-eco1 bench-depth12 picture
+.PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12 picture
 flow: place
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -129,139 +129,29 @@ $(GDS): $(BUILD)/final/inputs.sha256
 	  --tech $$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_FILES)) \
 	  $(addprefix --gds ,$(CELL_GDS)) --abstract '^fake(ram|regfile)' --out $@ 2>&1 | tee $(@D)/gds.log
 
-# FUNCTIONAL ECO 1
-# Release 1.0's repaired database takes the RTL change in eco/eco1.patch. The patch is applied to a copy of
-# the RTL, which is synthesized as the release was. scripts/eco_patch.py finds the registers whose next state
-# changed and writes the edit that copies their fan-in cones into the database, reusing the nets of the
-# release that are proved to compute the same function. flow/eco1.tcl makes the edit, sweeps the gates left
-# dead, places and repairs the new cells with the rest locked, and routes the changed nets. The same script
-# then proves every register, macro and port input of the ECO's netlist equal to the patched synthesis
-# (ECO_EQUAL); eco1-check-bad runs that proof on release 1.0's netlist, which it must fail.
-ECO := $(BUILD)/eco1
-ECO_DESIGN := $(ECO)/design.json
-ECO_NETLIST := $(ECO)/synth/$(TOP).v
-ECO_EDIT := $(ECO)/patch/edit.tcl
-ECO_REPAIRED := $(ECO)/$(TOP).odb
-ECO_GDS := $(ECO)/final/$(TOP).gds
-ECO_EQUAL := $(ECO)/equal/report.txt
-LIB_FILES = $(shell printf 'source $(SETTINGS)\nputs $$lib_files\n' | tclsh)
-
-.PHONY: eco1 eco1-gds eco1-check-bad
-eco1: $(ECO_REPAIRED) $(ECO_EQUAL)
-eco1-gds: $(ECO_GDS)
-
-$(ECO)/rtl/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) eco/eco1.patch,)
-$(ECO)/synth/inputs.sha256: $(ECO_DESIGN) FORCE
-	$(call stamp,$(ECO)/rtl/*.sv $(ECO_DESIGN) tools/synth.tcl $(SETTINGS) $(SDC),$(SYNTH_VERSION))
-$(ECO)/patch/inputs.sha256: $(NETLIST) $(ECO_NETLIST) $(REPAIRED) FORCE
-	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(REPAIRED:.odb=.v) scripts/eco_patch.py $(SETTINGS),)
-$(ECO)/layout/inputs.sha256: $(ECO_EDIT) $(REPAIRED) FORCE
-	$(call stamp,$(ECO_EDIT) $(REPAIRED:.odb=.def) flow/eco1.tcl flow/checks.tcl tools/eco_hooks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
-$(ECO)/equal/inputs.sha256: $(ECO_REPAIRED) $(ECO_NETLIST) FORCE
-	$(call stamp,$(ECO_REPAIRED:.odb=.v) $(ECO_NETLIST) scripts/eco_patch.py $(SETTINGS),)
-$(ECO)/final/inputs.sha256: $(ECO_REPAIRED) $(ECO_EQUAL) FORCE
-	$(call stamp,$(ECO_REPAIRED:.odb=.def) scripts/def_to_gds.py $(SETTINGS),)
-
-# The sign-off configuration of the ECO reads this copy of design.json, which names the patched RTL.
-$(ECO_DESIGN): $(ECO)/rtl/inputs.sha256
-	rm -rf $(ECO)/rtl/*.sv
-	cp $(RTL_FILES) $(ECO)/rtl/
-	patch -p1 --no-backup-if-mismatch -d $(ECO) < eco/eco1.patch
-	$(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')); d['files'] = ['$(ECO)/' + f for f in d['files']]; \
-	  json.dump(d, open('$@', 'w'), indent=2)"
-
-$(ECO_NETLIST): $(ECO)/synth/inputs.sha256
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO_DESIGN)'))['files']))" > $(@D)/rtl.f
-	$(call synthesize,$(@D)/rtl.f,$(SDC),$(@D)) 2>&1 | tee $(@D)/synth.log
-
-# Scan flops read scan_en, held at 0 as in the equivalence check; scan_out comes from the layout's chains,
-# which synthesis does not have, and the scan shift simulation checks it.
-ECO_PROOF_ARGS = $(addprefix --lib ,$(LIB_FILES)) --held scan_en --ignore-port scan_out
-$(ECO_EDIT): $(ECO)/patch/inputs.sha256
-	$(PYTHON) scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(REPAIRED:.odb=.v) \
-	  $(ECO_PROOF_ARGS) --inverter INVx1_ASAP7_75t_R --work $(@D)/proof --tcl $@ --report $(@D)/patch.txt
-
-$(ECO_EQUAL): $(ECO)/equal/inputs.sha256
-	rm -f $@
-	$(PYTHON) scripts/eco_patch.py --check --new $(ECO_NETLIST) --layout $(ECO_REPAIRED:.odb=.v) \
-	  $(ECO_PROOF_ARGS) --work $(@D)/proof --report $@.part
-	mv $@.part $@
-
-eco1-check-bad: $(ECO_NETLIST) $(REPAIRED)
-	mkdir -p $(ECO)/equal-bad
-	$(PYTHON) scripts/eco_patch.py --check --new $(ECO_NETLIST) --layout $(REPAIRED:.odb=.v) \
-	  $(ECO_PROOF_ARGS) --work $(ECO)/equal-bad/proof --report $(ECO)/equal-bad/report.txt \
-	  && status=0 || status=$$?; echo "exit $$status"; test $$status -eq 3
-
-$(ECO_REPAIRED): $(ECO)/layout/inputs.sha256
-	ECO_EDIT=$(ECO_EDIT) $(call layout,flow/eco1.tcl) 2>&1 | tee $(@D)/eco1.log
-
-# A SAT proof over every input and register state that the patched arbiter grants the requesters above
-# the snapshot as release 1.0's does, never gives one bank two owners, and changes the snapshot and output
-# grants only where an update read waits for its APP read. The bad case lets a granted update read keep no
-# bank either, and the proof must find two owners.
-PROOF := $(ECO)/proof
-prove_arbiter = for property in $(2); do \
-	  yosys -q -p "read_slang $(PROOF)/old.sv $(1) eco/proof/miter.sv --top miter; hierarchy -top miter; \
-	    proc; flatten; opt_clean; sat -prove $$property 1 -verify" > $(PROOF)/$$property.log 2>&1 \
-	    && echo "proved $$property" || { echo "not proved $$property"; status=1; }; \
-	done
-.PHONY: eco1-proof eco1-proof-bad
-eco1-proof: $(ECO_DESIGN)
-	mkdir -p $(PROOF)
-	$(PYTHON) scripts/arbiter_probe.py rtl/bank_arbiter.sv bank_arbiter_old > $(PROOF)/old.sv
-	$(PYTHON) scripts/arbiter_probe.py $(ECO)/rtl/bank_arbiter.sv bank_arbiter_new > $(PROOF)/new.sv
-	status=0; $(call prove_arbiter,$(PROOF)/new.sv,low_equal one_owner only_target); exit $$status
-
-eco1-proof-bad: $(ECO_DESIGN)
-	mkdir -p $(PROOF)
-	$(PYTHON) scripts/arbiter_probe.py rtl/bank_arbiter.sv bank_arbiter_old > $(PROOF)/old.sv
-	$(PYTHON) scripts/arbiter_probe.py $(ECO)/rtl/bank_arbiter.sv bank_arbiter_new --break-rule > $(PROOF)/broken.sv
-	status=0; $(call prove_arbiter,$(PROOF)/broken.sv,one_owner); test $$status -eq 1
-	grep -q 'proof did fail' $(PROOF)/one_owner.log
-
-# Which nets and layers the ECO wired anew, against release 1.0's DEF.
-.PHONY: eco1-changes
-eco1-changes: $(ECO_REPAIRED)
-	$(PYTHON) scripts/def_layer_changes.py $(REPAIRED:.odb=.def) $(ECO_REPAIRED:.odb=.def) | tee $(ECO)/layer_changes.txt
-
-$(ECO_GDS): $(ECO)/final/inputs.sha256
-	$${PYTHON_EXE:-python3} scripts/def_to_gds.py --def $(ECO_REPAIRED:.odb=.def) \
-	  --tech $$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_FILES)) \
-	  $(addprefix --gds ,$(CELL_GDS)) --abstract '^fake(ram|regfile)' --out $@ 2>&1 | tee $(@D)/gds.log
-
 # SIGN-OFF
-# make signoff signs off release 1.1: release 1.0's layout with ECO 1, in both modes and at every corner,
-# then every own check on the ECO's layout. The own checks run whatever the verdict, so one run shows every
-# miss, and the target fails if either does. The layout report and the hand-off views then take sign-off's
-# own parasitics, so that all read the same slack. The run writes its figures to runs/signoff.csv. It needs
-# most of the machine's memory at this size, hence three jobs.
-#
-# make signoff-base runs the base configuration on release 1.0's layout and frozen RTL, whose one known
-# miss stands on signoff/pending. Both runs do not fit in one working window, so it is a target of its own.
+# make signoff signs off the block built from the RTL, in both modes and at every corner, then every own
+# check on its layout. The own checks run whatever the verdict, so one run shows every miss, and the target
+# fails if either does. The layout report and the hand-off views then take sign-off's own parasitics, so that
+# all read the same slack. The run writes its figures to runs/signoff.csv. It needs most of the machine's
+# memory at this size, hence three jobs. Release 1.1 (functional ECO 1 on release 1.0's layout) is rebuilt
+# and signed off from its own commit, as the README says.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?= --record
-ECO_CONFIG := signoff/lawu_jdd_eco1.toml
 OWN_CHECKS := check-routed check-routed-bad check-layout-report check-layout-report-bad scan-shift scan-shift-bad \
   reset-x reset-x-bad check-feed check-feed-bad check-floorplan check-floorplan-bad check-chains \
   views check-lef check-lef-bad check-liberty check-liberty-bad
-ECO_CHECKED := CHECKED=$(ECO_REPAIRED) CHECKED_GDS=$(ECO_GDS) CHECKS_DIR=$(ECO)
 
-.PHONY: signoff signoff-base own-checks
-signoff: $(ECO_GDS)
+.PHONY: signoff own-checks
+signoff: $(GDS)
 	@mkdir -p build/signoff; status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco1 | tee build/signoff/eco1.log \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/base | tee build/signoff/base.log \
 	  || status=1; \
-	parasitics=build/signoff/eco1/parasitics; spefs=; \
-	if [ -s $$parasitics/SS.spef ]; then rm -f $(ECO)/report/clock_trees.txt; export LAYOUT_SPEF=$$parasitics/SS.spef; \
-	  rm -f $(ECO)/views/$(TOP)_*.spef; spefs=SIGNOFF_SPEFS=$$parasitics; fi; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECKED) $$spefs || status=1; \
-	tail -n 1 build/signoff/eco1.log; exit $$status
-
-signoff-base: $(GDS)
-	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/base | tee build/signoff/base.log
+	parasitics=build/signoff/base/parasitics; spefs=; \
+	if [ -s $$parasitics/SS.spef ]; then rm -f $(LAYOUT_REPORT); export LAYOUT_SPEF=$$parasitics/SS.spef; \
+	  rm -f $(CHECKS_DIR)/views/$(TOP)_*.spef; spefs=SIGNOFF_SPEFS=$$parasitics; fi; \
+	$(MAKE) --no-print-directory own-checks $$spefs || status=1; \
+	tail -n 1 build/signoff/base.log; exit $$status
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -394,13 +284,9 @@ test-model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# The same bench on the RTL with ECO 1, which must pass every run.
-bench-eco1: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) -j 6 --only lock,design,bench,coverage --out build/signoff/bench_eco1
-
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make, in this order, and the first failure ends the run.
-CI_STEPS := test-model bench bench-eco1 eco1-proof eco1-proof-bad bench-depth12 flow equiv early check-floorplan check-floorplan-bad
+CI_STEPS := test-model bench bench-depth12 flow equiv early check-floorplan check-floorplan-bad
 
 ci:
 	@start=$$SECONDS; \

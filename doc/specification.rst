@@ -371,7 +371,7 @@ first-pass writes and every request below them until its drain is done. A
 merge reads the turbo update of a CB and then its APP value, in the same
 bank, and holds one update at a time, so the update read of the next CB is
 granted only together with the APP read of the CB before (the APP read ranks
-above it). With ECO 1 (``eco/eco1.patch``), an update read that waits for
+above it). Since functional ECO 1, an update read that waits for
 that APP read keeps no bank. Before, it kept its bank for as long as the APP
 read waited, and in a slot that starts one or two cycles late (a sector after 257
 or 258 idle cycles) it held the snapshot's write for up to seven cycles, so
@@ -709,8 +709,9 @@ r08 took it to a routed block without a further change. From here on, an RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with that reason in its commit and in the run that follows it.
 
-Functional ECO 1 is the only change since the freeze. It is kept as
-``eco/eco1.patch``, which the build applies to a copy of the RTL, and it
+Functional ECO 1 was the first change since the freeze. Release 1.1 carried
+it as a patch that the build applied to a copy of the RTL and copied into
+release 1.0's routed database; from release 2.0 on it is part of the RTL. It
 changes one rule of the bank arbiter (section Cycle timetable). Its reason is
 the turbo feeder's assertion that the snapshot of ``P-2`` ends by cycle 47,
 which failed on a legal input, and its run is r11.
