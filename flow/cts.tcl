@@ -56,10 +56,95 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $detached] / 2}] SRAM clock pins taken off their nets"
 
+# GATE COPIES
+# Placement puts a clock gate beside its enable logic, often at one end of a unit that its registers span
+# (the Q delay line's gate sat 160 um from the middle of its 5,290 registers), so its branch ended up to
+# 70 ps later than the rest of the tree (run r14). Each gate with more registers than gate_copy_sinks is
+# therefore copied, and every copy drives one compact group of them from the group's middle. Groups come
+# from halving the registers at the median of the longer side of their box until none is over the limit.
+# A copy takes the gate's enable, test enable and clock, and the equivalence check proves it as the same
+# enable. Copies stay out of their unit's region: inside it, the tree builder made 361 copies of its own
+# in place of 815, and the tree came out 24 ps wider, with 1,700 more hold buffers (run r14).
+proc gate_sink_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} { return [list $sinks] }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [gate_sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+         [gate_sink_groups [lrange $sorted $half end] $limit]
+}
+
+set core [$block getCoreArea]
+set gate_report [open $stage/gate_copies.txt w]
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_center $iterm] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] <= $gate_copy_sinks} continue
+  set groups [gate_sink_groups $sinks $gate_copy_sinks]
+  set name [$inst getName]
+  set copy 0
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $master "${name}_copy$copy"]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getMTerm] eq [$output getMTerm] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      set copy_net [odb::dbNet_create $block "${name}_copy${copy}_gclk"]
+      $copy_net setSigType CLOCK
+      [$gate findITerm [[$output getMTerm] getName]] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr gate_copies
+    }
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $cx - [$master getWidth] / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $cy))}]
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
+  puts $gate_report [format "%-48s %5d registers in %2d groups" $name [llength $sinks] [llength $groups]]
+}
+close $gate_report
+puts "cts: $gate_copies clock gate copies"
+detailed_placement
+
 # CLOCK TREE
-# Clock gates may be copied, so that a gate with thousands of flops behind it (5,290 on the Q delay line)
-# drives several branches near its flops rather than one deep branch that ends late. The copies share the
-# gate's enable and clock, and the equivalence check proves them.
+# The tree builder may copy gates further where that pays.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew -clone_clock_gates
 
 set report [open $stage/sram_clocks.txt w]

@@ -104,6 +104,7 @@ set clock_wire_layer M5                  ;# 19 ohm/um, against the platform's 51
 # The skew limit counts the tree builder's reserve for routing (about 30 ps). With copied clock gates the
 # tree came out at 70 ps; a limit of 40 ps made it 81 ps and 90 ps later, for 5% fewer hold buffers (run r09).
 set clock_max_skew 80                    ;# ps
+set gate_copy_sinks 100                  ;# registers behind one clock gate copy (run r14)
 set hold_margin 10                       ;# ps
 
 # ROUTING
