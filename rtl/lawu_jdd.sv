@@ -508,6 +508,7 @@ module lawu_jdd #(
   scheduler u_sched (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .position_done       (position_done),
     .position_sof        (position_sof),
     .partial             (partial),

@@ -2,6 +2,7 @@
 module scheduler (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // INGEST
   input  logic                position_done,
@@ -382,6 +383,7 @@ module scheduler (
   turbo_feeder u_feeder (
     .clk                      (clk),
     .rst                      (rst),
+    .scan_en                  (scan_en),
     .slot_start               (slot_start),
     .busy_next                (snapshot_busy_next),
     .slot_number              (slot_number),

@@ -2,6 +2,7 @@
 module turbo_feeder (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // SLOT
   input  logic                slot_start,
@@ -165,10 +166,28 @@ module turbo_feeder (
     snapshot_lookup_cb <= snapshot_read_cb;
     snapshot_access_cb <= snapshot_write_tag[3:0];
     write_entry <= head;
-    if (snapshot_lookup) begin
-      held_data[tail] <= app_lookup_data;
-      held_cb[tail] <= snapshot_lookup_cb;
+  end
+
+  // WRITE BUFFERS
+  for (genvar b = 0; b < 2; b++) begin : g_held
+    logic         held_clk;
+    logic [223:0] entry_data;
+    logic [3:0]   entry_cb;
+
+    clock_gate u_held_gate (
+      .clk        (clk),
+      .enable     (snapshot_lookup && tail == 1'(b)),
+      .test_enable(scan_en),
+      .gated_clk  (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      entry_data <= app_lookup_data;
+      entry_cb <= snapshot_lookup_cb;
     end
+
+    assign held_data[b] = entry_data;
+    assign held_cb[b] = entry_cb;
   end
 
   assign snapshot_write_data = held_data[write_entry];
@@ -251,11 +270,27 @@ module turbo_feeder (
 
   always_ff @(posedge clk) begin
     ext_in_flight_half <= ext_half;
-    if (ext_in_flight) begin
+  end
+
+  // CHANNEL HALVES
+  for (genvar h = 0; h < 2; h++) begin : g_channel
+    logic             half_clk;
+    logic [15:0][5:0] half;
+
+    clock_gate u_channel_gate (
+      .clk        (clk),
+      .enable     (ext_in_flight && ext_in_flight_half == 1'(h)),
+      .test_enable(scan_en),
+      .gated_clk  (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
       for (int i = 0; i < 16; i++) begin
-        channel[16*ext_in_flight_half + i] <= ext_read_data[8*i +: 6];
+        half[i] <= ext_read_data[8*i +: 6];
       end
     end
+
+    assign channel[16*h +: 16] = half;
   end
 
   // PRIORS OF THE NEXT CB
@@ -279,14 +314,21 @@ module turbo_feeder (
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (upper_landing) begin
-      for (int i = 0; i < 32; i++) begin
-        next_prior[i] <= sat6(8'(signed'(bank_read_data[upper_bank][7*i +: 7])) - 8'(signed'(channel[i])));
-      end
-      next_cb <= upper_cb;
-      next_ring <= fetch_ring;
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk        (clk),
+    .enable     (upper_landing),
+    .test_enable(scan_en),
+    .gated_clk  (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    for (int i = 0; i < 32; i++) begin
+      next_prior[i] <= sat6(8'(signed'(bank_read_data[upper_bank][7*i +: 7])) - 8'(signed'(channel[i])));
     end
+    next_cb <= upper_cb;
+    next_ring <= fetch_ring;
   end
 
   // SERVING
@@ -339,12 +381,19 @@ module turbo_feeder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_cur) begin
-      cur_prior <= next_prior;
-      cur_cb <= next_cb;
-      cur_ring <= next_ring;
-    end
+  logic cur_clk;
+
+  clock_gate u_cur_gate (
+    .clk        (clk),
+    .enable     (load_cur),
+    .test_enable(scan_en),
+    .gated_clk  (cur_clk)
+  );
+
+  always_ff @(posedge cur_clk) begin
+    cur_prior <= next_prior;
+    cur_cb <= next_cb;
+    cur_ring <= next_ring;
   end
 
   always_ff @(posedge clk) begin
