@@ -2,6 +2,7 @@
 module first_pass_packer (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // SLOT
   input  logic          slot_start,
@@ -47,10 +48,29 @@ module first_pass_packer (
 
   always_ff @(posedge clk) begin
     if (llr_valid) begin
-      value[fill][{llr_step[3:0], 1'b0}] <= llr_data[5:0];
-      value[fill][{llr_step[3:0], 1'b1}] <= llr_data[11:6];
       buffer_ring[fill] <= llr_ring;
       buffer_cb[fill] <= llr_step[7:4];
+    end
+  end
+
+  // Each step writes one pair of values, which has its own gate.
+  for (genvar b = 0; b < 2; b++) begin : g_value
+    for (genvar s = 0; s < 16; s++) begin : g_step
+      logic            step_clk;
+      logic [1:0][5:0] pair;
+
+      clock_gate u_step_gate (
+        .clk        (clk),
+        .enable     (llr_valid && fill == 1'(b) && llr_step[3:0] == 4'(s)),
+        .test_enable(scan_en),
+        .gated_clk  (step_clk)
+      );
+
+      always_ff @(posedge step_clk) begin
+        pair <= llr_data;
+      end
+
+      assign value[b][2*s +: 2] = pair;
     end
   end
 

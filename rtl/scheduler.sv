@@ -423,6 +423,7 @@ module scheduler (
   turbo_packer u_turbo_packer (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .slot_start          (slot_start),
     .slot_number         (slot_number),
     .cycle               (cycle),
@@ -484,6 +485,7 @@ module scheduler (
   first_pass_packer u_first_packer (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .slot_start      (slot_start),
     .slot_number     (slot_number),
     .cycle           (cycle),

@@ -2,6 +2,7 @@
 module turbo_packer (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // SLOT
   input  logic          slot_start,
@@ -40,10 +41,29 @@ module turbo_packer (
 
   always_ff @(posedge clk) begin
     if (llr_valid) begin
-      value[fill][{llr_step[3:0], 1'b0}] <= llr_data[5:0];
-      value[fill][{llr_step[3:0], 1'b1}] <= llr_data[11:6];
       buffer_ring[fill] <= llr_ring;
       buffer_cb[fill] <= llr_step[7:4];
+    end
+  end
+
+  // Each step writes one pair of values, which has its own gate.
+  for (genvar b = 0; b < 2; b++) begin : g_value
+    for (genvar s = 0; s < 16; s++) begin : g_step
+      logic            step_clk;
+      logic [1:0][5:0] pair;
+
+      clock_gate u_step_gate (
+        .clk        (clk),
+        .enable     (llr_valid && fill == 1'(b) && llr_step[3:0] == 4'(s)),
+        .test_enable(scan_en),
+        .gated_clk  (step_clk)
+      );
+
+      always_ff @(posedge step_clk) begin
+        pair <= llr_data;
+      end
+
+      assign value[b][2*s +: 2] = pair;
     end
   end
 
@@ -116,13 +136,22 @@ module turbo_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ext_in_flight && !ext_in_flight_half) begin
-      update_write_data[111:0] <= update_half;
+  for (genvar h = 0; h < 2; h++) begin : g_update
+    logic             half_clk;
+    logic [15:0][6:0] half;
+
+    clock_gate u_update_gate (
+      .clk        (clk),
+      .enable     (ext_in_flight && ext_in_flight_half == 1'(h)),
+      .test_enable(scan_en),
+      .gated_clk  (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      half <= update_half;
     end
-    if (ext_in_flight && ext_in_flight_half) begin
-      update_write_data[223:112] <= update_half;
-    end
+
+    assign update_write_data[112*h +: 112] = half;
   end
 
   // PROGRESS
