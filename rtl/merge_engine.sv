@@ -2,6 +2,7 @@
 module merge_engine (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // SLOT
   input  logic                slot_start,
@@ -131,9 +132,19 @@ module merge_engine (
     update_bank <= update_access_bank;
     merge_access_tag <= merge_read_tag;
     merge_lookup_tag <= merge_access_tag;
-    if (update_landing) begin
-      update <= bank_read_data[update_bank];
-    end
+  end
+
+  logic update_clk;
+
+  clock_gate u_update_gate (
+    .clk        (clk),
+    .enable     (update_landing),
+    .test_enable(scan_en),
+    .gated_clk  (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update <= bank_read_data[update_bank];
   end
 
   assign w1_next_valid = merge_lookup;
@@ -162,11 +173,18 @@ module merge_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_lookup) begin
-      w1_data <= lookup_hit ? sum_copy : sum_bank;
-      w1_tag <= merge_lookup_tag;
-    end
+  logic w1_clk;
+
+  clock_gate u_w1_gate (
+    .clk        (clk),
+    .enable     (merge_lookup),
+    .test_enable(scan_en),
+    .gated_clk  (w1_clk)
+  );
+
+  always_ff @(posedge w1_clk) begin
+    w1_data <= lookup_hit ? sum_copy : sum_bank;
+    w1_tag <= merge_lookup_tag;
   end
 
   // SCOREBOARD VIEW

@@ -450,6 +450,7 @@ module scheduler (
   merge_engine u_merge (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .slot_start         (slot_start),
     .busy_next          (merge_busy_next),
     .slot_number        (slot_number),
