@@ -157,6 +157,7 @@ module detector #(
     .clk            (clk),
     .gated_clk      (gated_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .live           (live),
     .capture        (sample_pending[1]),
     .data0          (sample_data0),

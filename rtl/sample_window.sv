@@ -3,6 +3,7 @@ module sample_window (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        live,
 
   input  logic        capture,
@@ -22,7 +23,7 @@ module sample_window (
 
   // CAPTURE
   // The ingest answers two clock cycles after a request even when the slot
-  // timetable is paused, so this word register runs on the free clock. A
+  // timetable is paused, so this word register is gated off the free clock. A
   // word that lands between slots arrives one slot cycle early. The step
   // that the warm-up still needs from the old word is kept in spare and
   // used in the first slot cycle after the pause.
@@ -30,15 +31,21 @@ module sample_window (
   logic [47:0] word1;
   logic [23:0] spare;
   logic        early;
+  logic        capture_clk;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int n = 0; n < 8; n++) begin
-        word0[6*n +: 6] <= data0[8*n +: 6];
-        word1[6*n +: 6] <= data1[8*n +: 6];
-      end
-      spare <= {word1[11:0], word0[11:0]};
+  clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      word0[6*n +: 6] <= data0[8*n +: 6];
+      word1[6*n +: 6] <= data1[8*n +: 6];
     end
+    spare <= {word1[11:0], word0[11:0]};
   end
 
   always_ff @(posedge clk) begin
