@@ -123,6 +123,7 @@ module lawu_jdd #(
 
   regs_core u_regs_core (
     .clk             (clk),
+    .scan_en         (scan_en),
     .reset_n         (core_reset_n),
     .axi_reset_n     (axi_reset_n),
     .config_req      (config_req),

@@ -2,6 +2,7 @@
 module regs_core (
   input  logic        clk,
   input  logic        reset_n,           // synchronized core reset
+  input  logic        scan_en,
 
   // CROSSING FROM THE AXI CLOCK
   input  logic        axi_reset_n,       // synchronized AXI reset, AXI clock
@@ -68,16 +69,44 @@ module regs_core (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      target_taps_0 <= '0;
-      target_taps_1 <= '0;
       sof_set_select <= 1'b0;
     end else if (copy) begin
-      if (idle_set) begin
-        target_taps_1 <= config_data;
-      end else begin
-        target_taps_0 <= config_data;
-      end
       sof_set_select <= idle_set;
+    end
+  end
+
+  // TARGET SET REGISTERS
+  // The gates stay open through the reset, which clears both sets.
+  logic taps_0_clk;
+  logic taps_1_clk;
+
+  clock_gate u_taps_0_gate (
+    .clk        (clk),
+    .enable     (!reset_n || (copy && !idle_set)),
+    .test_enable(scan_en),
+    .gated_clk  (taps_0_clk)
+  );
+
+  clock_gate u_taps_1_gate (
+    .clk        (clk),
+    .enable     (!reset_n || (copy && idle_set)),
+    .test_enable(scan_en),
+    .gated_clk  (taps_1_clk)
+  );
+
+  always_ff @(posedge taps_0_clk) begin
+    if (!reset_n) begin
+      target_taps_0 <= '0;
+    end else begin
+      target_taps_0 <= config_data;
+    end
+  end
+
+  always_ff @(posedge taps_1_clk) begin
+    if (!reset_n) begin
+      target_taps_1 <= '0;
+    end else begin
+      target_taps_1 <= config_data;
     end
   end
 
