@@ -123,6 +123,7 @@ module lawu_jdd #(
 
   regs_core u_regs_core (
     .clk             (clk),
+    .scan_en         (scan_en),
     .reset_n         (core_reset_n),
     .axi_reset_n     (axi_reset_n),
     .config_req      (config_req),
@@ -508,6 +509,7 @@ module lawu_jdd #(
   scheduler u_sched (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .position_done       (position_done),
     .position_sof        (position_sof),
     .partial             (partial),

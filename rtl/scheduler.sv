@@ -2,6 +2,7 @@
 module scheduler (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // INGEST
   input  logic                position_done,
@@ -382,6 +383,7 @@ module scheduler (
   turbo_feeder u_feeder (
     .clk                      (clk),
     .rst                      (rst),
+    .scan_en                  (scan_en),
     .slot_start               (slot_start),
     .busy_next                (snapshot_busy_next),
     .slot_number              (slot_number),
@@ -421,6 +423,7 @@ module scheduler (
   turbo_packer u_turbo_packer (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .slot_start          (slot_start),
     .slot_number         (slot_number),
     .cycle               (cycle),
@@ -447,6 +450,7 @@ module scheduler (
   merge_engine u_merge (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .slot_start         (slot_start),
     .busy_next          (merge_busy_next),
     .slot_number        (slot_number),
@@ -482,6 +486,7 @@ module scheduler (
   first_pass_packer u_first_packer (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .slot_start      (slot_start),
     .slot_number     (slot_number),
     .cycle           (cycle),
