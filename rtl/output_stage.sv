@@ -370,7 +370,6 @@ module output_stage (
   ) u_so_skid (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .in_valid (so_in_valid),
     .in_ready (so_in_ready),
     .in_data  (so_in_data),
@@ -384,7 +383,6 @@ module output_stage (
   ) u_hd_skid (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .in_valid (hd_in_valid),
     .in_ready (hd_in_ready),
     .in_data  (hd_in_data),

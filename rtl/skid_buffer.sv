@@ -4,7 +4,6 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst,
-  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -36,29 +35,13 @@ module skid_buffer #(
   end
 
   // DATA
-  logic out_clk;
-  logic skid_clk;
-
-  clock_gate u_out_gate (
-    .clk        (clk),
-    .enable     (out_free),
-    .test_enable(scan_en),
-    .gated_clk  (out_clk)
-  );
-
-  clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (!skid_valid),
-    .test_enable(scan_en),
-    .gated_clk  (skid_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+    if (!skid_valid) begin
+      skid_data <= in_data;
+    end
   end
 
 endmodule
