@@ -1,4 +1,3 @@
-# Settings that the base design and each ECO of it share.
 [power]
 workload = "test=workload"
 from_ns = 2000
