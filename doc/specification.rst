@@ -650,9 +650,14 @@ Clocking
 ~~~~~~~~
 
 ``clk`` and ``s_axi_aclk`` enter on the north edge. Their trees are built from
-BUFx12 on M4 to M7, with the M5 wire resistance for estimates. The tree
-builder may copy clock gates, so that the Q delay line's 5,290 flops hang on
-several copies of its gate near them rather than on one deep branch.
+BUFx12 on M4 to M7, with the M5 wire resistance for estimates. Placement puts
+each clock gate beside its enable logic, often at one end of the column that
+its registers span, so before the tree is built every gate with more than
+100 registers is copied, one copy in the middle of each compact group of up
+to 100 of them (the Q delay line's 5,290 flops hang on 64 copies). The tree
+builder may copy gates further. Without the copies the gated branches of the
+lanes and the register file ended 40 to 90 ps after the rest of the tree
+(release 1.1), and most hold buffers sat between them (run r14).
 
 The SRAM clock pins are taken off before the tree is built, or the macros get
 a tree of their own that clocks them well ahead of the flops that feed them.
@@ -663,10 +668,9 @@ which on a flop leaf slowed its edges to 80 ps at TT (run r08) against the
 60 ps limit at register clock pins.
 
 The tree is built for 80 ps of skew, of which the builder keeps about 30 ps
-for routing. With copied gates the built tree has 70 ps (run r09). A limit
-of 40 ps gave a worse tree (81 ps) with 90 ps more insertion and saved only
-5% of the hold buffers, because most of them sit between lane registers in
-different gated branches. The figures of the release run are in the README.
+for routing. With the gate copies the built tree has 51 ps at the clock-tree
+stage, against 78 ps without them; a limit of 40 ps changes nothing (run
+r14). The figures of the release run are in the README.
 
 Scan
 ~~~~
@@ -697,8 +701,10 @@ The corrected planned size, from run r04, is 107,452 synthesised cells and
 write-data selectors 5,859, top-level operand multiplexers 2,631, and the
 rest 2,284. ASAP7's scan flops have an inverting output only, and registers
 keep their polarity for the equivalence proof, so 31,212 of the placed cells
-(a quarter) are inverters, most of them behind flops. No unit is padded or cut
-to meet the statement of work's size estimate.
+(a quarter) are inverters, most of them behind flops. Synthesis stores a
+register inverted only under its free register policy, and sign-off's RTL
+check does not prove such a netlist (run r14), so the polarity stays. No unit
+is padded or cut to meet the statement of work's size estimate.
 
 RTL freeze
 ----------
@@ -715,3 +721,13 @@ release 1.0's routed database; from release 2.0 on it is part of the RTL. It
 changes one rule of the bank arbiter (section Cycle timetable). Its reason is
 the turbo feeder's assertion that the snapshot of ``P-2`` ends by cycle 47,
 which failed on a legal input, and its run is r11.
+
+For release 2.0 the registers that the power report of release 1.1 shows
+clocked in every cycle while they hold their value got clock gates: the turbo
+feeder's write buffers, channel halves and priors, the packers' LLR buffers
+and turbo update word, the merge engine's update and W1 words, the sample
+windows' captured words and the crossing's two tap sets. Their enables are
+the conditions under which each register loaded before, so the function is
+unchanged. On the workload they open in 3 to 6% of cycles (25% for the
+sample windows, and only at configuration for the tap sets). The reason is
+run r14's budget: these groups took 3.3 mW of flops and hold multiplexers.
