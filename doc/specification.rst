@@ -654,7 +654,7 @@ BUFx12 on M4 to M7, with the M5 wire resistance for estimates. Placement puts
 each clock gate beside its enable logic, often at one end of the column that
 its registers span, so before the tree is built every gate with more than
 100 registers is copied, one copy in the middle of each compact group of up
-to 100 of them (the Q delay line's 5,290 flops hang on 64 copies). The tree
+to 100 of them (the Q delay line's 5,290 flops hang on 64 gates). The tree
 builder may copy gates further. Without the copies the gated branches of the
 lanes and the register file ended 40 to 90 ps after the rest of the tree
 (release 1.1), and most hold buffers sat between them (run r14).
