@@ -71,6 +71,17 @@ proc apply_cut_resistance {} {
   }
 }
 
+# Estimates on placed and globally routed wires come from the same rules and cut resistances, so that the
+# tree is balanced, and hold repaired, on what extraction will find. On the platform's wire values alone the
+# lanes' load words ended up about 50 ps ahead of the rest of the tree once routed, and global route added
+# 2,852 hold buffers to the 3,962 of the clock-tree stage (runs r15 and r16); on the rules, with the chain
+# order and the SRAM gate copies of flow/cts.tcl, it added 1,789 to 3,375 (run r17).
+proc use_extraction_estimates {} {
+  global platform_dir
+  apply_cut_resistance
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+}
+
 proc write_signoff_spef {spef} {
   global platform_dir
   apply_cut_resistance

@@ -19,6 +19,7 @@ read_db $build/stitch/$design_top.odb
 read_constraints $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+use_extraction_estimates
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -26,7 +27,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Left on their nets, the SRAMs get a macro tree of their own that clocks them well ahead of the flops
 # beside them. Their clock pins are taken off before the tree is built. Each then gets a buffer of its own,
 # fed from the net that feeds the leaf buffer of the nearest flop that shared its clock net, so the SRAM is
-# clocked with its flops. On the leaf net itself, the 25 fF of an SRAM clock pin (two on a register file)
+# clocked with its flops; where that flop hangs straight on a clock gate, the pin gets a copy of the gate. On the leaf net itself, the 25 fF of an SRAM clock pin (two on a register file)
 # slowed that leaf's edges to 80 ps at the typical corner (run r08).
 set block [ord::get_db_block]
 
@@ -163,10 +164,38 @@ foreach {iterm flops} $detached {
   }
   set leaf [$nearest getNet]
   set feed $leaf
+  set gate ""
   foreach driver [$leaf getITerms] {
-    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {![$driver isOutputSignal]} continue
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $driver_master]} {
       set feed [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match ICG* $driver_master]} {
+      set gate [$driver getInst]
     }
+  }
+  # A pin whose flops hang straight on a clock gate gets a copy of that gate: a buffer behind the gate
+  # clocked the detectors' metric memories about 50 ps after their flops and after every other macro.
+  if {$gate ne ""} {
+    set gate_master [$gate getMaster]
+    set name "clkgate_sram_[incr sram_buffers]"
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach gate_pin [$gate getITerms] {
+      if {[$gate_pin isOutputSignal] || [$gate_pin getNet] eq "NULL"} continue
+      if {[[$gate_pin getMTerm] getSigType] in {POWER GROUND}} continue
+      [$copy findITerm [[$gate_pin getMTerm] getName]] connect [$gate_pin getNet]
+    }
+    $copy setLocation [expr {max([[$block getCoreArea] xMin], $x - [$gate_master getWidth])}] $y
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_sram_$sram_buffers"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    $iterm connect $net
+    set_dont_touch [get_cells $name]
+    puts $report [format "%-40s %-8s by %-16s copy of %-40s beside %s, %.1f um" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $name [$gate getName] [[$nearest getInst] getName] \
+      [expr {double($best) / [$block getDbUnitsPerMicron]}]]
+    continue
   }
   set name "clkbuf_sram_[incr sram_buffers]"
   set buffer [odb::dbInst_create $block $clock_buffer_master $name]
@@ -183,13 +212,16 @@ foreach {iterm flops} $detached {
     [expr {double($best) / [$block getDbUnitsPerMicron]}]]
 }
 close $report
-puts "cts: $sram_buffers SRAM clock buffers"
+puts "cts: $sram_buffers SRAM clock buffers and gate copies"
 
 # CHAIN ORDER
 # Chains were stitched by location before the tree existed, so a link often joins flops on two leaf nets
 # whose arrivals differ, and each such link needs hold buffers. Each chain keeps its flops, but they are
-# taken leaf by leaf: a leaf's flops run together, in their old order, and leaves follow in the order of
-# their first flop. Buffers that repair left on the old links are removed first.
+# taken leaf by leaf: a leaf's flops run together, in their old order, and leaves follow from the latest
+# clock arrival to the earliest. A link between leaves then launches no earlier than it captures. In the
+# order of their first flop alone, 2,854 links crossed leaves and needed 1,341 hold buffers after global
+# route; in steps of 10 ps by arrival, 915 (runs r16 and r17). Buffers that repair left on the old links
+# are removed first.
 proc scan_loads {net} {
   set flops {}
   set buffers {}
@@ -269,6 +301,20 @@ proc port_buffer {bterm net inst_name net_name direction} {
   return $buffered
 }
 
+# Each leaf's clock arrival, from one of its scan flops, at the fast corner's early edge, for the chain order.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $::env(FLOW_SDC)
+set leaf_arrival [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} continue
+  set net [$db_pin getNet]
+  if {$net eq "NULL" || [dict exists $leaf_arrival [$net getName]]} continue
+  if {![string match SDF* [[[$db_pin getInst] getMaster] getName]]} continue
+  dict set leaf_arrival [$net getName] [get_property $pin arrival_min_rise]
+}
+
 set chain_report [open $stage/chain_order.txt w]
 set links_before 0
 set links_after 0
@@ -287,8 +333,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach flop $flops {
     dict lappend leaves [leaf_of $flop] $flop
   }
+  # Leaves run from the latest clock arrival to the earliest, in steps of chain_arrival_step, so that a
+  # link's capturing flop is clocked no later than its launching flop; within a step they keep their order.
+  set ranked {}
+  set position 0
   dict for {leaf members} $leaves {
-    lappend order {*}$members
+    set step [expr {-int(floor([dict get $leaf_arrival $leaf] / $chain_arrival_step))}]
+    lappend ranked [list $step [incr position] $leaf]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+    lappend order {*}[dict get $leaves [lindex $entry 2]]
   }
   # The chain must not end on a synchroniser's first stage, so the last flop that is none moves to the end.
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {

@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+use_extraction_estimates
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -106,6 +106,7 @@ set clock_wire_layer M5                  ;# 19 ohm/um, against the platform's 51
 set clock_max_skew 80                    ;# ps
 set gate_copy_sinks 100                  ;# registers behind one clock gate copy (run r14)
 set hold_margin 10                       ;# ps
+set chain_arrival_step 10                ;# ps, leaf arrivals that a scan chain takes as one (run r17)
 
 # ROUTING
 # Global-route capacity kept back on each layer for the detailed router, more on the lower layers, whose
