@@ -650,7 +650,12 @@ Clocking
 ~~~~~~~~
 
 ``clk`` and ``s_axi_aclk`` enter on the north edge. Their trees are built from
-BUFx12 on M4 to M7, with the M5 wire resistance for estimates. Placement puts
+BUFx12 on M4 to M7. From the clock tree on, wires are estimated from the
+extraction rules and cut resistances that the repair on routed wires and
+sign-off use; on the platform's wire values the lanes' load words ended about
+50 ps ahead of the rest of the tree once routed, and global route added 2,852
+hold buffers to those of the clock-tree stage, against 1,789 on the rules (run
+r17). Placement puts
 each clock gate beside its enable logic, often at one end of the column that
 its registers span, so before the tree is built every gate with more than
 100 registers is copied, one copy in the middle of each compact group of up
@@ -663,7 +668,10 @@ The SRAM clock pins are taken off before the tree is built, or the macros get
 a tree of their own that clocks them well ahead of the flops that feed them.
 Each pin then gets a BUFx12 of its own, fed from the net that feeds the leaf
 buffer of the nearest flop that shared its clock net, so the macro is clocked
-with those flops. An SRAM clock pin loads 25 fF (a register file has two),
+with those flops. Where that flop hangs straight on a clock gate (the
+detectors' metric memories), the pin gets a copy of the gate instead: a buffer
+behind the gate clocked those two macros 40 to 60 ps after the other eight and
+gave the tree its latest arrival (run r16). An SRAM clock pin loads 25 fF (a register file has two),
 which on a flop leaf slowed its edges to 80 ps at TT (run r08) against the
 60 ps limit at register clock pins.
 
@@ -680,7 +688,9 @@ with their ports on the south edge: chain 15 holds the 274 flops of
 ``s_axi_aclk`` and chains 0 to 14 the rest, about 1,950 each. Once the tree is
 built, each chain keeps its flops but takes them leaf by leaf, so that
 neighbours in a chain share a clock leaf and need no hold buffers between
-them. No chain ends on a synchroniser's first stage. ``scan_en`` reaches every
+them, and the leaves from the latest clock arrival to the earliest in steps of
+10 ps, so that a link between leaves launches no earlier than it captures
+(1,341 hold buffers on such links in run r16, 915 in run r17). No chain ends on a synchroniser's first stage. ``scan_en`` reaches every
 scan flop and every clock gate's test enable through a buffer tree, and each
 scan port has a buffer beside its pin. Every link inverts, since the scan flop
 has only an inverted output.
