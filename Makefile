@@ -64,24 +64,24 @@ endef
 $(BUILD)/synth/inputs.sha256: $(DESIGN_JSON) FORCE
 	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SETTINGS) $(SDC),$(SYNTH_VERSION))
 $(BUILD)/floorplan/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/checks.tcl flow/pins.csv $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+	$(call stamp,$< flow/floorplan.tcl flow/checks.tcl tools/layout_hooks.tcl flow/pins.csv $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/pdn/inputs.sha256: $(FLOORPLAN) FORCE
 	$(call stamp,$(FLOORPLAN:.odb=.def) flow/pdn.tcl $(SETTINGS),$(LAYOUT_VERSION))
 $(BUILD)/scan/inputs.sha256: $(GRID) FORCE
 	$(call stamp,$(GRID:.odb=.def) flow/scan_swap.tcl $(SETTINGS),$(LAYOUT_VERSION))
 $(BUILD)/place/inputs.sha256: $(SCAN) FORCE
-	$(call stamp,$(SCAN:.odb=.def) flow/place.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+	$(call stamp,$(SCAN:.odb=.def) flow/place.tcl flow/checks.tcl tools/layout_hooks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/stitch/inputs.sha256: $(PLACED) FORCE
 	$(call stamp,$(PLACED:.odb=.def) flow/scan_stitch.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/cts/inputs.sha256: $(STITCHED) FORCE
-	$(call stamp,$(STITCHED:.odb=.def) flow/cts.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+	$(call stamp,$(STITCHED:.odb=.def) flow/cts.tcl flow/checks.tcl tools/layout_hooks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
 
 $(BUILD)/grt/inputs.sha256: $(CLOCKED) FORCE
-	$(call stamp,$(CLOCKED:.odb=.def) flow/grt.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+	$(call stamp,$(CLOCKED:.odb=.def) flow/grt.tcl flow/checks.tcl tools/layout_hooks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/route/inputs.sha256: $(GROUTED) FORCE
-	$(call stamp,$(GROUTED:.odb=.def) flow/route.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+	$(call stamp,$(GROUTED:.odb=.def) flow/route.tcl flow/checks.tcl tools/layout_hooks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/eco/inputs.sha256: $(ROUTED) FORCE
-	$(call stamp,$(ROUTED:.odb=.def) flow/eco.tcl flow/checks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
+	$(call stamp,$(ROUTED:.odb=.def) flow/eco.tcl flow/checks.tcl tools/layout_hooks.tcl $(SETTINGS) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/final/inputs.sha256: $(REPAIRED) FORCE
 	$(call stamp,$(REPAIRED:.odb=.def) scripts/def_to_gds.py $(SETTINGS),)
 

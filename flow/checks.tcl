@@ -1,3 +1,5 @@
+source tools/layout_hooks.tcl
+
 # CONSTRAINTS
 # The flow stops on a constraint that names nothing, and on an endpoint that no constraint times.
 proc read_constraints {sdc} {
@@ -79,7 +81,7 @@ proc apply_cut_resistance {} {
 proc use_extraction_estimates {} {
   global platform_dir
   apply_cut_resistance
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  estimate_from_rules $platform_dir/rcx_patterns.rules
 }
 
 proc write_signoff_spef {spef} {

@@ -312,7 +312,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   set net [$db_pin getNet]
   if {$net eq "NULL" || [dict exists $leaf_arrival [$net getName]]} continue
   if {![string match SDF* [[[$db_pin getInst] getMaster] getName]]} continue
-  dict set leaf_arrival [$net getName] [get_property $pin arrival_min_rise]
+  dict set leaf_arrival [$net getName] [early_arrival $pin]
 }
 
 set chain_report [open $stage/chain_order.txt w]

@@ -50,10 +50,9 @@ timing_summary $stage/before_eco.txt
 free_scan_enable
 remove_fillers
 lassign [split $signal_layers -] bottom_layer top_layer
-repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $rules -exact] \
-  -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin] \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_extracted $eco_rounds $setup_margin $eco_hold_margin [list -ext_model_file $rules -exact] \
+  [list -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin] \
+  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 filler_placement $eco_fill_cells
 global_connect
 check_placement -verbose
@@ -61,7 +60,7 @@ check_supplies
 
 # SAVE
 # The database and DEF are written before the last extraction, which would drop the router's patches.
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 puts "eco: $wiring_faults wiring faults"
 write_db $stage/$design_top.odb
 write_def $stage/$design_top.def

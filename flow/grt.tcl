@@ -89,6 +89,6 @@ report_design_area
 # SAVE
 write_db $stage/$design_top.odb
 write_def $stage/$design_top.def
-if {![check_routability -report_file $stage/routability.rpt]} {
+if {![routable $stage/routability.rpt]} {
   error "the global route will not route clean; see $stage/routability.rpt and $stage/congestion*.rpt"
 }
