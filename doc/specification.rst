@@ -659,7 +659,8 @@ r17). Placement puts
 each clock gate beside its enable logic, often at one end of the column that
 its registers span, so before the tree is built every gate with more than
 100 registers is copied, one copy in the middle of each compact group of up
-to 100 of them (the Q delay line's 5,290 flops hang on 64 gates). The tree
+to 100 of them (each of the Q delay line's four lines of 1,380 flops hangs on
+16 gates). The tree
 builder may copy gates further. Without the copies the gated branches of the
 lanes and the register file ended 40 to 90 ps after the rest of the tree
 (release 1.1), and most hold buffers sat between them (run r14).
@@ -741,3 +742,16 @@ the conditions under which each register loaded before, so the function is
 unchanged. On the workload they open in 3 to 6% of cycles (25% for the
 sample windows, and only at configuration for the tap sets). The reason is
 run r14's budget: these groups took 3.3 mW of flops and hold multiplexers.
+
+The Q delay line holds a layer's Q values for the 23 cycles until their
+write-back. Up to release 1.1 it was one line of 23 stages that shifted in
+every cycle while a word was in flight, and its 5,290 flops took 9.0 mW on the
+workload at TT, the most of any one group of registers (sign-off power, run
+r13; 9.0 mW again in run r17). For release 2.0 it deals the words out over
+four lines of six stages by the phase of the cycle in which they enter (a
+free-running two-bit count), and each line shifts only in the cycles of its
+own phase, behind a gate of its own. A word still leaves 23 cycles after it
+entered, read from its line through a four-way multiplexer. The four lines
+hold 5,520 flops, one stage more than the 23 that the delay needs, since 23
+is no multiple of four. Run r18 has the trial, and a ring of 23 entries
+that was measured and not taken.
