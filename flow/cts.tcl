@@ -62,12 +62,15 @@ puts "cts: [expr {[llength $detached] / 2}] SRAM clock pins taken off their nets
 # (the Q delay line's gate sat 160 um from the middle of its 5,290 registers), so its branch ended up to
 # 70 ps later than the rest of the tree (run r14). Each gate with more registers than gate_copy_sinks is
 # therefore copied, and every copy drives one compact group of them from the group's middle. Groups come
-# from halving the registers at the median of the longer side of their box until none is over the limit.
+# from halving the registers at the median of the longer side of their box until none is over the limit,
+# and until none of 2 * gate_copy_least registers or more spans more than gate_copy_span (half perimeter):
+# a copy of the lanes' load words reached about 62 registers over some 75 um and clocked its nearest ones
+# about 80 ps before its farthest, the earliest and latest clk pins of the block (runs r17 and r19).
 # A copy takes the gate's enable, test enable and clock, and the equivalence check proves it as the same
 # enable. Copies stay out of their unit's region: inside it, the tree builder made 361 copies of its own
 # in place of 815, and the tree came out 24 ps wider, with 1,700 more hold buffers (run r14).
 proc gate_sink_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} { return [list $sinks] }
+  global gate_copy_span gate_copy_least
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -77,6 +80,11 @@ proc gate_sink_groups {sinks limit} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
+  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) /
+                  double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[llength $sinks] <= $limit && ([llength $sinks] < 2 * $gate_copy_least || $span <= $gate_copy_span)} {
+    return [list $sinks]
+  }
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
@@ -99,7 +107,7 @@ foreach inst [$block getInsts] {
     lassign [pin_center $iterm] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {[llength $sinks] <= $gate_copy_sinks} continue
+  if {[llength [gate_sink_groups $sinks $gate_copy_sinks]] == 1} continue
   set groups [gate_sink_groups $sinks $gate_copy_sinks]
   set name [$inst getName]
   set copy 0

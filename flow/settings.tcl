@@ -105,6 +105,8 @@ set clock_wire_layer M5                  ;# 19 ohm/um, against the platform's 51
 # tree came out at 70 ps; a limit of 40 ps made it 81 ps and 90 ps later, for 5% fewer hold buffers (run r09).
 set clock_max_skew 80                    ;# ps
 set gate_copy_sinks 100                  ;# registers behind one clock gate copy (run r14)
+set gate_copy_span 50                    ;# um, half perimeter of a copy's registers, where it has 32 or more
+set gate_copy_least 16                   ;# registers, the fewest that a split by span leaves behind one copy
 set hold_margin 10                       ;# ps
 set chain_arrival_step 10                ;# ps, leaf arrivals that a scan chain takes as one (run r17)
 
