@@ -660,7 +660,9 @@ each clock gate beside its enable logic, often at one end of the column that
 its registers span, so before the tree is built every gate with more than
 100 registers is copied, one copy in the middle of each compact group of up
 to 100 of them (each of the Q delay line's four lines of 1,380 flops hangs on
-16 gates). The tree
+16 gates). A copy of 32 registers or more whose registers span more than 50 um
+(half perimeter) is halved again: the copies of the lanes' load words held
+both the earliest and the latest ``clk`` pins of the block (run r19). The tree
 builder may copy gates further. Without the copies the gated branches of the
 lanes and the register file ended 40 to 90 ps after the rest of the tree
 (release 1.1), and most hold buffers sat between them (run r14).
