@@ -13,12 +13,38 @@ ECO left the outline, pins, macros, supply straps and scan chains as they
 were (sign-off's frozen check), so the figures of those sections are release
 1.0's and hold for both releases.
 
-.. image:: images/block.png
+.. image:: images/block_r13.png
    :width: 420
 
-The picture shows the routed block of run r13 (release 1.1): the standard cells coloured by
+The picture shows the routed block of run r13 (release 1.1), drawn by
+``scripts/block_picture.py`` from that run's DEF: the standard cells coloured by
 unit, the ten SRAM macros, and the pin groups on the die edge. Routing is left
 out.
+
+Release 2.0, not yet signed off
+-------------------------------
+
+Release 2.0 rebuilds the block from the RTL, and its first complete release
+run (run r16, commit ``c129fb6``) is not signed off, so nothing below changes
+for hand-off yet. What the SoC team should expect from it, on run r16's
+layout:
+
+* The die shrinks with the cells at the same 52% and 1.6:1, to 184.842 x
+  295.650 um (54,649 um2, 1.5995:1), against 186.03 x 297.54 um.
+* Every pin keeps its edge, layer and order. Against release 1.1 the north
+  pins move by 0 to -1.200 um, the west pins by 0 to -1.872 um and the south
+  pins by 0 to -1.152 um, all towards the origin.
+* The feed points are written again for the new die
+  (``signoff/lawu_jdd.common.toml``), and ``make check-feed`` passes on them.
+* One copy draws 137.5 mW on the workload at TT (standard cells 77.2 mW);
+  main's later Q delay line change brings the standard cells to about
+  69.5 mW in trials (runs r18 and r19).
+* ``clk`` insertion at SS runs from 362.7 to 527.0 ps on sign-off's
+  extraction (layout report of run r16); the trials on main read 327.4 to
+  434.4 ps on the flow's extraction (run r19).
+
+The views, outline and timing figures for hand-off will come from the run that
+signs release 2.0 off.
 
 Outline and pins
 ----------------

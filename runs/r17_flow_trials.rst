@@ -160,7 +160,7 @@ own skew (367.9 to 421.0 ps) and 108.7 ps by the timer with derates.
      - +10.9 and +10.1
    * - Standard-cell power on the workload at TT (mW, sign-off's power
        check)
-     - 77.22 (run r15, same layout)
+     - 77.22 (run r16)
      - 76.54 (power check alone)
 
 Before its repair on extracted wires, run r17 read -135.1 ps of setup on
