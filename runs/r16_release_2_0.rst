@@ -110,9 +110,10 @@ run of the checks comes after the sign-off run and had not started.
 The layout report on sign-off's extraction (``make check-layout-report``)
 gives ``clk`` at SS from 362.7 to 527.0 ps, a skew of 148.1 ps (release 1.1:
 185.4), at TT 102.3 ps and at FF 77.8 ps; ``s_axi_aclk`` 25.2 ps at SS. The
-target of at most 100 ps at SS is missed. The earliest registers are the
-lanes' load words and the latest pins the two detectors' metric memories,
-whose clock buffer sat behind a gate copy (run r17 changes both).
+target of at most 100 ps at SS is missed. On the flow's extraction of the
+same layout the earliest registers are the lanes' load words and the latest
+pins the two detectors' metric memories, whose clock buffer sat behind a gate
+copy (runs r17 and r19 change both).
 
 .. list-table:: Register-file ports (run r16, sign-off's extraction, slack in ps)
    :header-rows: 1
