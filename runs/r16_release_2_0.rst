@@ -8,9 +8,9 @@ commit is that of run r15 (the commits between changed documents only), and
 the routed DEF came out the same: 120,709 cells.
 
 Result: not finished when this record was written. After 4 hours 50
-minutes of the sign-off run, 22 checks had passed and none had failed; the
-macros, exceptions, constrained, clocks, sdc, routing and goals checks were
-still running. The goals check cannot pass on this commit, since three
+minutes of the sign-off run, 23 checks had passed and none had failed; the
+exceptions, constrained, clocks, sdc, routing and goals checks were still
+running. The goals check cannot pass on this commit, since three
 of its goals fail and stand on the commit's ``signoff/pending``, so the
 best verdict of this run is SIGNOFF OPEN. The own checks were run by hand in
 the same clone on sign-off's extraction while sign-off went on (``make
@@ -47,6 +47,7 @@ Sign-off
    PASS  slack        36 of 36 items passed, 15235 s
    PASS  corners      11 of 11 items passed, 15236 s
    PASS  ir           2 of 2 items passed, 17314 s
+   PASS  macros       19 of 19 items passed, 17570 s
 
 ``frozen`` and ``rebuilt`` are not applicable (the configuration freezes
 nothing and lists no rebuilt view). The mutants check caught 30 of 30 over
