@@ -8,7 +8,7 @@ commit is that of run r15 (the commits between changed documents only), and
 the routed DEF came out the same: 120,709 cells.
 
 Result: not finished when this record was written. After 4 hours 50
-minutes of the sign-off run, 23 checks had passed and none had failed; the
+minutes of the sign-off run, 22 checks had passed and none had failed; the
 exceptions, constrained, clocks, sdc, routing and goals checks were still
 running. The goals check cannot pass on this commit, since three
 of its goals fail and stand on the commit's ``signoff/pending``, so the
