@@ -36,7 +36,7 @@ layout:
   pins by 0 to -1.152 um, all towards the origin.
 * The feed points are written again for the new die
   (``signoff/lawu_jdd.common.toml``), and ``make check-feed`` passes on them.
-* One copy draws 137.5 mW on the workload at TT (standard cells 77.2 mW);
+* One copy draws 138.2 mW on the workload at TT (standard cells 77.2 mW);
   main's later Q delay line change brings the standard cells to about
   69.5 mW in trials (runs r18 and r19).
 * ``clk`` insertion at SS runs from 362.7 to 527.0 ps on sign-off's

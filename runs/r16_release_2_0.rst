@@ -7,18 +7,15 @@ signoff/lawu_jdd.toml -j 3 --record`` and every own check. The flow of this
 commit is that of run r15 (the commits between changed documents only), and
 the routed DEF came out the same: 120,709 cells.
 
-Result: not finished when this record was written. After 4 hours 50
-minutes of the sign-off run, 22 checks had passed and none had failed; the
-exceptions, constrained, clocks, sdc, routing and goals checks were still
-running. The goals check cannot pass on this commit, since three
-of its goals fail and stand on the commit's ``signoff/pending``, so the
-best verdict of this run is SIGNOFF OPEN. The own checks were run by hand in
+Result: SIGNOFF OPEN after 5 hours 23 minutes of sign-off: 27 checks
+passed and only the goals check is open (4 of 7 items), on the three goals
+that stand on the commit's ``signoff/pending``. The own checks were run by hand in
 the same clone on sign-off's extraction while sign-off went on (``make
 own-checks`` with ``LAYOUT_SPEF`` and ``SIGNOFF_SPEFS`` set to sign-off's
 parasitics and ``CHECKS_DIR`` set to a folder of its own); all passed but
 ``views``, whose GDS link is written relative to the default checks folder.
-``runs/signoff.csv`` is not recorded from this run, since the run had not
-ended.
+``runs/signoff.csv`` is recorded from this run. The recipe's own run of the
+checks was still going at the record.
 
 Sign-off
 --------
@@ -48,6 +45,13 @@ Sign-off
    PASS  corners      11 of 11 items passed, 15236 s
    PASS  ir           2 of 2 items passed, 17314 s
    PASS  macros       19 of 19 items passed, 17570 s
+   PASS  exceptions   3 of 3 items passed, 19058 s
+   PASS  clocks       16 of 16 items passed, 19061 s
+   PASS  constrained  19 of 19 items passed, 19061 s
+   PASS  sdc          21 of 21 items passed, 19062 s
+   PASS  routing      5 of 5 items passed, 19362 s
+   OPEN  goals        4 of 7 items passed, 0 s
+   SIGNOFF OPEN lawu_jdd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``frozen`` and ``rebuilt`` are not applicable (the configuration freezes
 nothing and lists no rebuilt view). The mutants check caught 30 of 30 over
@@ -79,7 +83,7 @@ the workload at TT (77.22).
      - +177.8 (SS) and +21.7 (FF)
    * - Power on the workload at TT, SRAM models included (mW)
      - 143.2
-     - 137.5
+     - 138.2
    * - Standard cells (mW)
      - 82.56
      - 77.22
@@ -107,7 +111,8 @@ Own checks
 The ``views`` miss is the hand run's, not the layout's: the target links
 ``views/lawu_jdd.gds`` to ``../final/lawu_jdd.gds``, which exists only when
 the views sit in the build folder, as in ``make signoff``. The recipe's own
-run of the checks comes after the sign-off run and had not started.
+run of the checks comes after the sign-off run and was still going at the
+record.
 
 The layout report on sign-off's extraction (``make check-layout-report``)
 gives ``clk`` at SS from 362.7 to 527.0 ps, a skew of 148.1 ps (release 1.1:
@@ -159,7 +164,7 @@ Power
 Sign-off's power table by kind (``scripts/area_budget.py``) is the same as
 run r15's, since the layout is the same: registers 38.45 mW, clock gates and
 copies 7.74, tree buffers 6.23, repair buffers 4.69, hold buffers 0.92, the
-rest 19.19, standard cells 77.22; 137.5 mW with the SRAM models.
+rest 19.19, standard cells 77.22; 138.2 mW with the SRAM models.
 
 Outline and pins
 ----------------
