@@ -15,7 +15,9 @@ own-checks`` with ``LAYOUT_SPEF`` and ``SIGNOFF_SPEFS`` set to sign-off's
 parasitics and ``CHECKS_DIR`` set to a folder of its own); all passed but
 ``views``, whose GDS link is written relative to the default checks folder.
 ``runs/signoff.csv`` is recorded from this run. The recipe's own run of the
-checks was still going at the record.
+checks, in the default folder, had passed every check from ``check-routed``
+to ``check-chains``, each with its failing case, and was building the views
+at the record.
 
 Sign-off
 --------
