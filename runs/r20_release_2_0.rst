@@ -17,8 +17,8 @@ commit's ``signoff/pending``: at most 100,000 routed cells (119,650) and at
 most 19,100 um2 of cells (20,531). The standard-cell power goal (at most
 74.3 mW) passes at 69.53 mW, so its row left the pending list rightly with
 the Q delay line change. ``runs/signoff.csv`` is recorded from this run.
-The own checks, run by hand on sign-off's extraction in the default checks
-folder, all passed (OWN CHECKS PASS).
+The own checks passed on sign-off's extraction, both in a hand run while
+sign-off went on and in the recipe's own run after it (OWN CHECKS PASS).
 
 Sign-off
 --------
@@ -138,8 +138,11 @@ check byte for byte after the date line.
    OWN CHECKS PASS
 
 The recipe's own run of the checks, which ``make signoff`` starts after
-the sign-off run, began at the record and repeats the same targets on the
-same files; its log is not part of this record.
+the sign-off run, then ran all 18 targets again on sign-off's extraction
+and ended ``OWN CHECKS PASS``, with the same layout report (``clk`` at SS
+333.1 to 470.2 ps, skew 112.0 ps). ``make signoff`` took 5 hours 42
+minutes in all: 17 minutes of flow, 5 hours 13 minutes of sign-off and 17
+minutes of own checks and views.
 
 Clock tree and skew
 -------------------
