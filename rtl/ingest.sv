@@ -103,16 +103,17 @@ module ingest (
   end
 
   // EVENTS
-  // Every event leaves from a flop, one cycle after the framing, so the
-  // scheduler sees the whole framing one cycle later and consistently.
-  // partial already counts the pair shown by pair_taken, so a slot that the
-  // scheduler starts while partial and position_done are low never meets a
-  // position begun before it.
+  // The events leave from flops one cycle after the framing, and partial
+  // counts the pairs up to the previous cycle. pair_taken is the input
+  // register itself, so a flush slot is held off by a pair taken in the cycle
+  // in which that slot would start, which the registered events do not show
+  // yet.
   logic first_taken;
+
+  assign pair_taken = in_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_taken <= 1'b0;
       sof_taken <= 1'b0;
       position_done <= 1'b0;
       position_sof <= 1'b0;
@@ -120,7 +121,6 @@ module ingest (
       discard <= 1'b0;
       first_taken <= 1'b0;
     end else begin
-      pair_taken <= in_valid;
       sof_taken <= in_sof;
       position_done <= in_valid && pair_index == 8'd255;
       position_sof <= in_valid && pair_index == 8'd255 && sector_start;
@@ -131,10 +131,10 @@ module ingest (
   end
 
   // The scheduler drives arrive_ring as (slot_number + 1) mod 4, counting a
-  // slot that starts in this same cycle, and it is sampled while pair_taken
-  // shows the first pair of a position. No slot starts while a position is
-  // partly received, so this is the ring slot of the slot that the position
-  // will start. Word 0 needs it three cycles later.
+  // slot that starts in this same cycle, and it is sampled one cycle after
+  // the first pair of a position is registered. No slot starts from then
+  // until the position completes, so this is the ring slot of the slot that
+  // the position will start. Word 0 needs it three cycles later.
   always_ff @(posedge clk) begin
     if (rst) begin
       position_ring <= 2'd0;

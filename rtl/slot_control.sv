@@ -53,6 +53,8 @@ module slot_control (
   localparam logic [6:0] LAST_INDEX = 7'(POSITIONS - 1);
   localparam logic [7:0] LAST_CYCLE = 8'(SLOT_CYCLES - 1);
 
+  localparam logic [7:0] TURBO_END_CYCLE = 8'd224;
+
   // The last layer of P-6 writes back its final CB in cycle 78.
   localparam logic [7:0] LEAVE_CYCLE = 8'd79;
 
@@ -178,15 +180,16 @@ module slot_control (
     end
   end
 
-  // Positions still to be detected are P to P-3, counting the turbo pass of
-  // P-3 that ends in this slot.
+  // Positions still to be detected are P to P-2, and P-3 until its turbo
+  // pass ends in cycle 224. Between slots the cycle stays at 255, so a slot
+  // that starts late does not hold the tag of P-3.
   always_comb begin
     busy_set_mask = 2'b00;
     if (sector_open) begin
       busy_set_mask[current_tag] = 1'b1;
     end
     for (int age = 0; age < 4; age++) begin
-      if (entry_valid[slot_number - 3'(age)]) begin
+      if (entry_valid[slot_number - 3'(age)] && (age < 3 || cycle <= TURBO_END_CYCLE)) begin
         busy_set_mask[entry_tag[slot_number - 3'(age)]] = 1'b1;
       end
     end
