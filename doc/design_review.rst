@@ -180,9 +180,12 @@ test or run that covers it. Bench runs are named as ``+test=NAME``.
        for about 16 slots (4,000 cycles) fills the queue, and the next
        position is then dropped whole and flagged, against R2-3.
      - low
-     - None in this revision: the stall is eight times the two slots that the
-       ring allows, and the flag names the first position lost.
-     - Output stage unit bench; not in the top-level bench.
+     - Closed. When the queue is full, its oldest position that has not
+       started and whose ring slot has been overwritten leaves it for a zero
+       run, which keeps a count and the sector ends and is sent as zeros
+       with its markers. A drop remains only in the three cases that the
+       interface note gives, section Output streams.
+     - ``stall``, ``overrun``.
    * - OWN-7
      - Both streams stall together and their stalls add, so a bursty ready
        pattern with lows of 250 cycles on each stream overran the two-slot

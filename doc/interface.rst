@@ -147,6 +147,12 @@ after an overrun.
   CB read in that cycle or later, with every CB after it, is sent as zeros.
   A position that is still queued then is all zeros. The overrun flag is set
   with the number of the first damaged position.
+* However long both streams stall, every position is sent. A position is
+  dropped whole, and counted as such, only in three cases. Beyond the newest
+  16 positions that wait, more than four end a sector before position 74, or
+  more than 1,048,575 wait. Or 16 positions wait and the oldest of them not
+  yet started still holds data, which needs a flush slot in every eighth slot
+  since that position left the window.
 * ``hd_valid`` and ``so_valid`` are low while the core is in reset. A beat is
   transferred in a cycle with valid and ready high.
 
