@@ -86,7 +86,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=drains"
+      "+test=drains",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -146,14 +146,22 @@ module lawu_jdd_bench #(
 
   // FAILURE
   bit failed;
+  string rule_checked;  // named in every failure while set
 
-  initial failed = 1'b0;
+  initial begin
+    failed = 1'b0;
+    rule_checked = "";
+  end
 
   function automatic void fail(input string reason);
+    string text;
+
+    text = reason;
+    if (rule_checked != "") text = {reason, "; rule: ", rule_checked};
     if (!failed) begin
       failed = 1'b1;
-      $display("BENCH FAIL %s (cycle %0d, test %s)", reason, cycle, test_name);
-      $fatal(1, "BENCH FAIL %s", reason);
+      $display("BENCH FAIL %s (cycle %0d, test %s)", text, cycle, test_name);
+      $fatal(1, "BENCH FAIL %s", text);
     end
   endfunction
 
@@ -296,6 +304,7 @@ module lawu_jdd_bench #(
   int hole_pair;        // pair of each position that follows a hole, or -1
   int hole_cycles;
   int hole_lengths [$]; // when set, position q of a sector waits hole_lengths[q % size]
+  longint completion_cycle [int];  // cycle in which each position's last pair is taken, by serial
 
   initial begin
     sample_abort = 1'b0;
@@ -321,9 +330,12 @@ module lawu_jdd_bench #(
   // The first pair goes out on the next clk edge. A core reset stops the
   // sector where it is.
   task automatic send_sector(input int sector);
+    int first_serial;
+
     @(posedge clk);
     settle();
     if (sample_abort) return;
+    first_serial = position_serial;
     expect_sector(sector, sector_pairs[sector]);
     sectors_started++;
     for (int n = 0; n < sector_pairs[sector]; n++) begin
@@ -349,6 +361,7 @@ module lawu_jdd_bench #(
       smp_valid = 1'b1;
       smp_sof = (n == 0);
       {smp_r1, smp_r0} = sample_mem[sector_pair_base[sector] + n][23:0];
+      if (n % PAIRS_PER_POSITION == PAIRS_PER_POSITION - 1) completion_cycle[first_serial + n / PAIRS_PER_POSITION] = cycle;
     end
   endtask
 
@@ -366,7 +379,7 @@ module lawu_jdd_bench #(
   endtask
 
   // READY PATTERNS
-  typedef enum int {READY_HIGH, READY_RANDOM, READY_BURSTY, READY_HELD} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_BURSTY, READY_HELD, READY_BOTH_HELD} ready_mode_t;
 
   ready_mode_t ready_mode;
   int hd_burst_left;
@@ -409,6 +422,10 @@ module lawu_jdd_bench #(
           so_burst_left <= so_burst_left - 1;
         end
       end
+      READY_BOTH_HELD: begin
+        hd_ready <= hd_held;
+        so_ready <= hd_held;
+      end
       default: begin
         hd_ready <= hd_held;
         so_ready <= 1'b1;
@@ -427,6 +444,7 @@ module lawu_jdd_bench #(
   int hd_beats_taken;
   longint sector_first_cycle [$];
   int sector_first_beat [$];
+  bit all_zero [int];              // positions that must come out as zeros, by serial
 
   initial begin
     core_in_reset = 1'b1;
@@ -467,6 +485,10 @@ module lawu_jdd_bench #(
                      hd_damage[position.serial], so_damage[position.serial], position.sector_count, position.index));
     end
     checked_positions++;
+    if (all_zero.exists(position.serial) && zero_from != 0) begin
+      fail($sformatf("sector %0d position %0d carries data up to CB %0d, though its ring slot was overwritten while it was still queued",
+                     position.sector_count, position.index, zero_from - 1));
+    end
     if (zero_from != NO_DAMAGE) begin
       damaged_positions++;
       fill_starts.push_back(position.sector_count);
@@ -1271,6 +1293,110 @@ module lawu_jdd_bench #(
     expect_clean_status("after clearing the overrun flag");
   endtask
 
+  // Both readies drop in cycle 60 of the slot in which the position at the
+  // head of the output is P-6, before its first read, and stay low for the
+  // given number of slots. A position behind the head that has its ring slot
+  // overwritten before the readies return cannot have been read, so it must
+  // come out as zeros.
+  localparam int SLOT_CYCLES = 256;
+  localparam int STALL_START = 60;      // cycle of the head's P-6 slot
+  localparam int RING_POSITIONS = 8;    // APP ring slots
+  localparam int OVERWRITE_DELAY = 95;  // last pair of the overwriting position to its first first-pass write
+
+  task automatic stall_outputs(input int head, input int slots);
+    longint start;
+    int serial;
+
+    while (!completion_cycle.exists(head + 6)) @(posedge clk);
+    start = completion_cycle[head + 6] + 1 + STALL_START;
+    do begin
+      @(posedge clk);
+      settle();
+    end while (cycle < start - 1);
+    hd_held = 1'b0;
+    repeat (slots * SLOT_CYCLES) begin
+      @(posedge clk);
+      settle();
+    end
+    hd_held = 1'b1;
+
+    serial = head + 1;
+    while (completion_cycle.exists(serial + RING_POSITIONS)
+           && completion_cycle[serial + RING_POSITIONS] + OVERWRITE_DELAY <= start + slots * SLOT_CYCLES) begin
+      all_zero[serial] = 1'b1;
+      serial++;
+    end
+    $display("stall of %0d slots from cycle %0d: the %0d positions after the head must be all zeros",
+             slots, start, serial - head - 1);
+  endtask
+
+  task automatic expect_overrun_status(input int drops, input string what);
+    logic [31:0] status;
+
+    expect_quiet_output(300);
+    axi_read(REG_STATUS, status);
+    if (!status[STATUS_OVERRUN]) fail({"overrun flag not set ", what});
+    if (status[STATUS_SECTOR_LSB +: 8] != first_damaged_sector[7:0] || status[STATUS_INDEX_LSB +: 7] != first_damaged_index[6:0]) begin
+      fail($sformatf("overrun flag names sector %0d position %0d %s, the first damaged was sector %0d position %0d",
+                     status[STATUS_SECTOR_LSB +: 8], status[STATUS_INDEX_LSB +: 7], what, first_damaged_sector, first_damaged_index));
+    end
+    axi_expect(REG_DROP_COUNT, 32'hFFFF, drops, {"damaged positions counted ", what});
+    axi_write(REG_STATUS, OVERRUN_BIT);
+    first_damaged_sector = -1;
+    first_damaged_index = -1;
+  endtask
+
+  task automatic run_stall();
+    int head;
+
+    load_case("stall4", case_first, case_count);
+    watchdog_cycles = 40000;
+    start_run();
+    commit_targets(sector_taps[case_first]);
+    ready_mode = READY_BOTH_HELD;
+    hd_held = 1'b1;
+    rule_checked = "every position that leaves the window is sent in full with its markers, however long the stall";
+
+    // 20 slots inside one sector of 32 positions
+    damage_allowed = 1'b1;
+    head = position_serial;
+    fork
+      begin
+        send_sector(case_first);
+        idle_samples(1);
+      end
+      stall_outputs(head, 20);
+    join
+    wait_output_done(12000);
+    expect_overrun_status(damaged_positions, "after a stall of 20 slots");
+    $display("stall: %0d positions damaged after 20 slots", damaged_positions);
+
+    // 40 slots across the boundary of a sector of 18 positions and one of 24
+    head = position_serial;
+    fork
+      begin
+        send_sector(case_first + 1);
+        send_sector(case_first + 2);
+        idle_samples(1);
+      end
+      stall_outputs(head, 40);
+    join
+    if (!all_zero.exists(head + 17) || !all_zero.exists(head + 18)) fail("the late positions do not span the sector boundary");
+    wait_output_done(16000);
+    expect_overrun_status(damaged_positions, "after a stall of 40 slots");
+    $display("stall: %0d positions damaged in all", damaged_positions);
+
+    // a sector without stalls
+    rule_checked = "";
+    damage_allowed = 1'b0;
+    send_sector(case_first + 3);
+    idle_samples(1);
+    wait_output_done(4000);
+    expect_quiet_output(300);
+    axi_expect(REG_DROP_COUNT, 32'hFFFF, damaged_positions, "damaged positions after the sector that follows the stalls");
+    expect_clean_status("after the sector that follows the stalls");
+  endtask
+
   // Sectors A, B, B, A back to back. Each later set is committed 100 cycles
   // after smp_sof, while the previous sector still holds the idle set, so a
   // copy that came too early would change that sector's last positions.
@@ -1565,6 +1691,7 @@ module lawu_jdd_bench #(
       "reset_axi": run_reset_axi();
       "reset_both": run_reset_both();
       "drains": run_drains();
+      "stall": run_stall();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
