@@ -87,7 +87,8 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=drains",
-      "+test=stall"
+      "+test=stall",
+      "+test=flush_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -444,6 +444,7 @@ module lawu_jdd_bench #(
   int hd_beats_taken;
   longint sector_first_cycle [$];
   int sector_first_beat [$];
+  longint first_beat_cycle [int];  // cycle of each position's first hd beat, by serial
   bit all_zero [int];              // positions that must come out as zeros, by serial
 
   initial begin
@@ -524,6 +525,7 @@ module lawu_jdd_bench #(
           sector_first_cycle.push_back(cycle);
           sector_first_beat.push_back(hd_beats_taken);
         end
+        if (hd_beat == 0) first_beat_cycle[position.serial] = cycle;
         for (int half = 0; half < 2; half++) begin
           equal = hd_data[32 * half +: 32] === line[32 * half +: 32];
           zero = hd_data[32 * half +: 32] === 32'd0;
@@ -1124,6 +1126,69 @@ module lawu_jdd_bench #(
     expect_clean_status("after the gaps");
   endtask
 
+  // Sector A of two positions, then B of eight after 256, 512 and 768 idle
+  // cycles, so B's first pair is taken in the cycle in which a flush slot
+  // would otherwise start. The model gives the start of the slot in which
+  // each position is P-6. The delay from that start to the position's first
+  // beat is not documented, so it is measured on the first B's position 0,
+  // which leaves in the slot of B's position 6 in mid-sector, and every
+  // position must keep it. The readies stay high throughout.
+  localparam int MAX_LEAVES = 64;
+  localparam int LEAVE_TOLERANCE = 8;  // output reads rank last at the banks, so other traffic may delay them
+
+  task automatic run_flush_edge();
+    logic [32:0] leave [MAX_LEAVES];
+    int order [6] = '{0, 1, 0, 1, 0, 1};
+    int gaps [6] = '{0, 256, 0, 512, 0, 768};
+    int sector_of [MAX_LEAVES];
+    int index_of [MAX_LEAVES];
+    int first_serial;
+    int positions;
+    int reference;
+    longint origin;
+    longint latency;
+    longint delay;
+
+    load_case("flush2", case_first, case_count);
+    positions = 0;
+    for (int s = 0; s < 6; s++) begin
+      for (int q = 0; q < sector_pairs[case_first + order[s]] / PAIRS_PER_POSITION; q++) begin
+        sector_of[positions] = s;
+        index_of[positions] = q;
+        positions++;
+      end
+    end
+    foreach (leave[i]) leave[i] = '1;
+    $readmemh("tests/cases/flush2/expect_leave.hex", leave);
+    watchdog_cycles = 20000;
+    start_run();
+    commit_targets(sector_taps[case_first]);
+    first_serial = position_serial;
+    for (int s = 0; s < 6; s++) begin
+      idle_samples(gaps[s]);
+      send_sector(case_first + order[s]);
+    end
+    idle_samples(1);
+    wait_output_done(4000);
+    expect_quiet_output(300);
+    expect_clean_status("after the flush edges");
+
+    if (leave[positions - 1][32] || !leave[positions][32]) fail("expect_leave.hex does not hold one line for each position sent");
+    origin = completion_cycle[first_serial] - (PAIRS_PER_POSITION - 1);
+    reference = sector_pairs[case_first] / PAIRS_PER_POSITION;
+    latency = first_beat_cycle[first_serial + reference] - (origin + leave[reference][31:0]);
+    $display("flush_edge: first beat %0d cycles after the start of the slot in which the position is P-6", latency);
+
+    rule_checked = "a position leaves the window in the slot in which it is P-6, and no flush slot starts in a cycle in which a pair is taken";
+    for (int p = 0; p < positions; p++) begin
+      delay = first_beat_cycle[first_serial + p] - (origin + leave[p][31:0]);
+      if (delay < latency - LEAVE_TOLERANCE || delay > latency + LEAVE_TOLERANCE) begin
+        fail($sformatf("sector %0d position %0d first beat in cycle %0d, %0d cycles from the start of its P-6 slot in cycle %0d, expected %0d",
+                       sector_of[p], index_of[p], first_beat_cycle[first_serial + p], delay, origin + leave[p][31:0], latency));
+      end
+    end
+  endtask
+
   // A pause of 1, 3 or 5 cycles between two slots makes the last write-backs
   // of the first meet layer reads of the second in their banks, as the
   // model's register-file study finds. W0 then leaves dirty entries, and R1
@@ -1692,6 +1757,7 @@ module lawu_jdd_bench #(
       "reset_both": run_reset_both();
       "drains": run_drains();
       "stall": run_stall();
+      "flush_edge": run_flush_edge();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
