@@ -88,7 +88,8 @@
       "+test=reset_both",
       "+test=drains",
       "+test=stall",
-      "+test=flush_edge"
+      "+test=flush_edge",
+      "+test=commit_busy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1537,6 +1537,110 @@ module lawu_jdd_bench #(
     expect_clean_status("after the target changes");
   endtask
 
+  // A commit that waits for the idle set must be copied once the last turbo
+  // pass that uses the set has ended, by cycle 224 of the slot in which its
+  // position is P-3, and not before. COMMIT_PENDING is read 40 clk cycles
+  // after the later of the commit write and that cycle.
+  localparam int TURBO_END = 224;     // cycle of the P-3 slot by which the turbo update is written
+  localparam int PENDING_DELAY = 40;  // copy within 5 clk cycles, flag within 30 ns after it
+
+  longint commit_written;
+
+  task automatic commit_in_cycle(input logic [47:0] taps);
+    stage_targets(taps);
+    fork
+      axi_write(REG_TARGET_COMMIT, 32'd1);
+      begin
+        @(axi_write_taken);
+        @(posedge s_axi_aclk);
+        commit_written = cycle;
+      end
+    join
+  endtask
+
+  task automatic run_commit_busy();
+    logic [31:0] status;
+    logic [47:0] set_x;
+    logic [47:0] set_y;
+    logic [47:0] set_z;
+    int first_serial;
+    int last_b;
+    longint turbo_slot;
+
+    load_case("commit2", case_first, case_count);
+    set_x = sector_taps[case_first];
+    set_y = {set_x[23:0], set_x[47:24]};
+    set_z = sector_taps[case_first + 1];
+    watchdog_cycles = 20000;
+    start_run();
+    commit_targets(set_x);
+    rule_checked = "a commit waits only while the idle set's tag is on a position whose turbo pass has not ended";
+
+    // A on x, y copied into the other set as soon as A's first position is
+    // in. No pairs until A's last position is P-3 (slot start S), then B's
+    // first pair in S+255, one cycle before the next flush slot would start.
+    // z is staged and committed from S+264, after A's last turbo pass, while
+    // B's first position is still arriving.
+    first_serial = position_serial;
+    fork
+      begin
+        send_sector(case_first);
+        idle_samples(4 * SLOT_CYCLES - 1);
+        send_sector(case_first + 1);
+        idle_samples(1);
+      end
+      begin
+        while (!completion_cycle.exists(first_serial)) @(posedge clk);
+        repeat (16) @(posedge clk);
+        commit_targets(set_y);
+
+        while (!completion_cycle.exists(first_serial + 1)) @(posedge clk);
+        turbo_slot = completion_cycle[first_serial + 1] + 1 + 3 * SLOT_CYCLES;
+        while (cycle < turbo_slot + TURBO_END + PENDING_DELAY) @(posedge clk);
+        commit_in_cycle(set_z);
+        repeat (PENDING_DELAY) @(posedge clk);
+        axi_read(REG_STATUS, status);
+        $display("commit_busy: z written in cycle S+%0d, STATUS read back by S+%0d", commit_written - turbo_slot, cycle - turbo_slot);
+        if (status[STATUS_PENDING]) begin
+          fail($sformatf("COMMIT_PENDING still 1 in a read issued %0d clk cycles after the commit write in cycle S+%0d; the last turbo pass on the idle set ended by S+%0d",
+                         PENDING_DELAY, commit_written - turbo_slot, TURBO_END));
+        end
+        wait_commit_idle();
+      end
+    join
+
+    // y into the free set, then x into the set that B holds. x is written in
+    // the slot in which B's last position is P-2, while the turbo detector
+    // runs on it, and must wait until that pass has ended.
+    commit_targets(set_y);
+    last_b = first_serial + sector_pairs[case_first] / PAIRS_PER_POSITION + sector_pairs[case_first + 1] / PAIRS_PER_POSITION - 1;
+    while (!completion_cycle.exists(last_b)) @(posedge clk);
+    turbo_slot = completion_cycle[last_b] + 1 + 3 * SLOT_CYCLES;
+    while (cycle < turbo_slot - SLOT_CYCLES + 64) @(posedge clk);
+    commit_in_cycle(set_x);
+    repeat (PENDING_DELAY) @(posedge clk);
+    axi_read(REG_STATUS, status);
+    $display("commit_busy: x written in cycle %0d of the P-2 slot, STATUS read back by cycle %0d",
+             commit_written - turbo_slot + SLOT_CYCLES, cycle - turbo_slot + SLOT_CYCLES);
+    if (cycle >= turbo_slot) fail("STATUS read of the early commit ended after the P-3 slot started");
+    if (!status[STATUS_PENDING]) fail("COMMIT_PENDING 0 while the turbo detector still runs on a position that carries the idle set's tag");
+    while (cycle < turbo_slot + TURBO_END + PENDING_DELAY) @(posedge clk);
+    axi_read(REG_STATUS, status);
+    if (status[STATUS_PENDING]) begin
+      fail($sformatf("COMMIT_PENDING still 1 in a read issued in cycle S+%0d; the last turbo pass on the idle set ended by S+%0d",
+                     TURBO_END + PENDING_DELAY, TURBO_END));
+    end
+
+    // A again, on x
+    rule_checked = "";
+    wait_output_done(4000);
+    send_sector(case_first);
+    idle_samples(1);
+    wait_output_done(4000);
+    expect_quiet_output(300);
+    expect_clean_status("after the commits");
+  endtask
+
   // RESET RUNS
   // The reset hits one commit at a given offset (clk cycles, or s_axi_aclk
   // cycles for the AXI reset alone) after the write is taken. The offsets run
@@ -1758,6 +1862,7 @@ module lawu_jdd_bench #(
       "drains": run_drains();
       "stall": run_stall();
       "flush_edge": run_flush_edge();
+      "commit_busy": run_commit_busy();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
