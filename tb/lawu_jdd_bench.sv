@@ -99,15 +99,16 @@ module lawu_jdd_bench #(
   longint axi_half_ps;
   longint axi_phase_ps;
   int unsigned seed;
-  string test_name;
+  string test_list;
+  string test_name;     // run in progress
 
   initial begin
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    test_name = FIXED_TEST;
-    void'($value$plusargs("test=%s", test_name));
+    test_list = FIXED_TEST;
+    void'($value$plusargs("test=%s", test_list));
 
     // The AXI clock runs 0.1% slower than half the core clock, so its phase
     // against clk sweeps through every value over a few hundred cycles.
@@ -148,10 +149,10 @@ module lawu_jdd_bench #(
   bit failed;
   string rule_checked;  // named in every failure while set
 
-  initial begin
+  function automatic void clear_failure();
     failed = 1'b0;
     rule_checked = "";
-  end
+  endfunction
 
   function automatic void fail(input string reason);
     string text;
@@ -181,15 +182,22 @@ module lawu_jdd_bench #(
   int           loaded_hd;
   int           loaded_so;
 
-  initial begin
+  function automatic void clear_vectors();
     foreach (sample_mem[i]) sample_mem[i] = '1;
     foreach (hd_mem[i]) hd_mem[i] = '1;
     foreach (so_mem[i]) so_mem[i] = '1;
+    foreach (sector_pairs[i]) begin
+      sector_pairs[i] = 0;
+      sector_taps[i] = '0;
+      sector_pair_base[i] = 0;
+      sector_hd_base[i] = 0;
+      sector_so_base[i] = 0;
+    end
     loaded_sectors = 0;
     loaded_pairs = 0;
     loaded_hd = 0;
     loaded_so = 0;
-  end
+  endfunction
 
   task automatic load_case(input string name, output int first_sector, output int sector_count);
     logic [64:0] lines [MAX_SECTORS];
@@ -266,7 +274,11 @@ module lawu_jdd_bench #(
   int        fill_starts [$];     // {sector count, index, first zero CB} of each damaged position
   int        checked_positions;
 
-  initial begin
+  function automatic void clear_expected();
+    hd_queue.delete();
+    so_queue.delete();
+    hd_damage.delete();
+    so_damage.delete();
     position_serial = 0;
     sectors_since_reset = 0;
     damage_allowed = 1'b0;
@@ -274,8 +286,9 @@ module lawu_jdd_bench #(
     first_damaged_sector = -1;
     first_damaged_index = -1;
     damaged_positions = 0;
+    fill_starts.delete();
     checked_positions = 0;
-  end
+  endfunction
 
   function automatic void expect_sector(input int sector, input int pairs);
     position_t position;
@@ -306,12 +319,14 @@ module lawu_jdd_bench #(
   int hole_lengths [$]; // when set, position q of a sector waits hole_lengths[q % size]
   longint completion_cycle [int];  // cycle in which each position's last pair is taken, by serial
 
-  initial begin
+  function automatic void clear_sample_driver();
     sample_abort = 1'b0;
     sectors_started = 0;
     hole_pair = -1;
     hole_cycles = 0;
-  end
+    hole_lengths.delete();
+    completion_cycle.delete();
+  endfunction
 
   task automatic settle();
     #(period_ns * 0.2ns);
@@ -386,14 +401,14 @@ module lawu_jdd_bench #(
   int so_burst_left;
   bit hd_held;
 
-  initial begin
+  function automatic void clear_readies();
     ready_mode = READY_HIGH;
     hd_burst_left = 0;
     so_burst_left = 0;
     hd_held = 1'b1;
     hd_ready = 1'b0;
     so_ready = 1'b0;
-  end
+  endfunction
 
   always @(posedge clk) begin
     case (ready_mode)
@@ -447,14 +462,18 @@ module lawu_jdd_bench #(
   longint first_beat_cycle [int];  // cycle of each position's first hd beat, by serial
   bit all_zero [int];              // positions that must come out as zeros, by serial
 
-  initial begin
+  function automatic void clear_output_checks();
     core_in_reset = 1'b1;
     hd_beat = 0;
     so_beat = 0;
     hd_zero_from = NO_DAMAGE;
     so_zero_from = NO_DAMAGE;
     hd_beats_taken = 0;
-  end
+    sector_first_cycle.delete();
+    sector_first_beat.delete();
+    first_beat_cycle.delete();
+    all_zero.delete();
+  endfunction
 
   function automatic void check_cb(input string stream, input position_t position, input int cb, input bit equal, input bit zero, inout int zero_from);
     if (!position.data_checked) return;
@@ -599,12 +618,12 @@ module lawu_jdd_bench #(
   int axi_low_edges;
   int axi_high_edges;
 
-  initial begin
+  function automatic void clear_reset_checks();
     core_low_edges = 0;
     core_high_edges = SYNC_EDGES;
     axi_low_edges = 0;
     axi_high_edges = SYNC_EDGES;
-  end
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -646,13 +665,13 @@ module lawu_jdd_bench #(
   int read_edges;
   int write_edges;
 
-  initial begin
+  function automatic void clear_channel_checks();
     read_open = 1'b0;
     address_open = 1'b0;
     data_open = 1'b0;
     read_edges = 0;
     write_edges = 0;
-  end
+  endfunction
 
   always @(posedge s_axi_aclk) begin
     if (!s_axi_aresetn || axi_high_edges < SYNC_EDGES) begin
@@ -786,7 +805,7 @@ module lawu_jdd_bench #(
   bit axi_write_done;
   bit axi_read_done;
 
-  initial begin
+  function automatic void clear_axi_master();
     axi_write_done = 1'b0;
     axi_read_done = 1'b0;
     s_axi_awaddr = '0;
@@ -800,7 +819,7 @@ module lawu_jdd_bench #(
     s_axi_arprot = '0;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
-  end
+  endfunction
 
   task automatic axi_write_try(input logic [11:0] address, input logic [31:0] data, input logic [1:0] response_expected = OKAY);
     bit address_taken;
@@ -923,7 +942,9 @@ module lawu_jdd_bench #(
   // TARGETS
   longint commit_cycles;
 
-  initial commit_cycles = 0;
+  function automatic void clear_targets();
+    commit_cycles = 0;
+  endfunction
 
   function automatic logic [31:0] reader_word(input logic [47:0] taps, input int reader);
     logic [31:0] word;
@@ -999,8 +1020,6 @@ module lawu_jdd_bench #(
     if (checked_positions == 0) fail("no position checked");
     $display("%0d positions checked on both streams", checked_positions);
     $display("FIGURE cycles %0d", cycle);
-    $display("BENCH PASS");
-    $finish(0);
   endtask
 
   // RUNS
@@ -1008,11 +1027,11 @@ module lawu_jdd_bench #(
   int case_first;
   int case_count;
 
-  initial begin
+  function automatic void clear_runs();
     watchdog_cycles = 100000;
     case_first = 0;
     case_count = 0;
-  end
+  endfunction
 
   task automatic run_workload();
     longint cycles;
@@ -1836,6 +1855,69 @@ module lawu_jdd_bench #(
   endtask
 
   // MAIN
+  // +test takes one run or a comma-separated list, and BENCH PASS follows the
+  // last run. Each run of a list starts as it would on its own: on the clock
+  // phase of time 0, with the bench cleared and cycle at 0, and start_run
+  // pulses both resets. A list ends with the clk cycles of all its runs.
+  string test_names [$];
+  longint list_cycles;
+
+  function automatic void split_test_list();
+    int start;
+
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic void clear_bench();
+    clear_failure();
+    clear_vectors();
+    clear_expected();
+    clear_sample_driver();
+    clear_readies();
+    clear_output_checks();
+    clear_reset_checks();
+    clear_channel_checks();
+    clear_axi_master();
+    clear_targets();
+    clear_runs();
+    commit_written = 0;
+    foreach (commit_ready[i]) commit_ready[i] = 1'b0;
+  endfunction
+
+  // Both clocks have the phase of time 0 again after a whole number of both
+  // periods. s_axi_aclk is then high, not low, up to its first falling edge,
+  // which nothing samples.
+  function automatic longint clock_round_ps();
+    longint a;
+    longint b;
+    longint rest;
+
+    a = 2 * clk_half_ps;
+    b = 2 * axi_half_ps;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return 2 * clk_half_ps / a * 2 * axi_half_ps;
+  endfunction
+
+  task automatic wait_clock_round();
+    longint now_ps;
+    longint round_ps;
+
+    watchdog_cycles = 32'h7FFF_FFFF;  // off until the next run sets it
+    now_ps = longint'($realtime / 1ps);
+    round_ps = clock_round_ps();
+    #(((now_ps / round_ps + 1) * round_ps - now_ps) * 1ps);
+  endtask
+
   initial begin
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
@@ -1845,27 +1927,41 @@ module lawu_jdd_bench #(
     smp_sof = 1'b0;
     smp_r0 = '0;
     smp_r1 = '0;
+    list_cycles = 0;
     #0;
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": run_workload();
-      "backpressure": run_backpressure();
-      "gaps": run_gaps();
-      "idle": run_idle();
-      "saturate": run_saturate();
-      "cut": run_cut();
-      "overrun": run_overrun();
-      "targets": run_targets();
-      "reset_core": run_reset_core();
-      "reset_axi": run_reset_axi();
-      "reset_both": run_reset_both();
-      "drains": run_drains();
-      "stall": run_stall();
-      "flush_edge": run_flush_edge();
-      "commit_busy": run_commit_busy();
-      default: fail({"unknown test '", test_name, "'"});
-    endcase
-    finish_run();
+    split_test_list();
+    foreach (test_names[t]) begin
+      if (t > 0) begin
+        wait_clock_round();
+        list_cycles += cycle;
+        cycle = 0;
+      end
+      clear_bench();
+      test_name = test_names[t];
+      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+      case (test_name)
+        "workload": run_workload();
+        "backpressure": run_backpressure();
+        "gaps": run_gaps();
+        "idle": run_idle();
+        "saturate": run_saturate();
+        "cut": run_cut();
+        "overrun": run_overrun();
+        "targets": run_targets();
+        "reset_core": run_reset_core();
+        "reset_axi": run_reset_axi();
+        "reset_both": run_reset_both();
+        "drains": run_drains();
+        "stall": run_stall();
+        "flush_edge": run_flush_edge();
+        "commit_busy": run_commit_busy();
+        default: fail({"unknown test '", test_name, "'"});
+      endcase
+      finish_run();
+    end
+    if (test_names.size() > 1) $display("FIGURE cycles %0d", list_cycles + cycle);
+    $display("BENCH PASS");
+    $finish(0);
   end
 
   // WATCHDOG
