@@ -77,19 +77,16 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=overrun",
-      "+test=gaps",
+      "+test=overrun,stall",
+      "+test=gaps,flush_edge",
       "+test=cut",
-      "+test=targets",
+      "+test=targets,commit_busy",
       "+test=idle",
       "+test=saturate",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=drains",
-      "+test=stall",
-      "+test=flush_edge",
-      "+test=commit_busy"
+      "+test=drains"
     ]
   },
   "spec": "doc/specification.rst",
