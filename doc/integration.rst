@@ -352,7 +352,9 @@ no hold check.
 * The two resets may come in any order and overlap, each keeping its
   minimum.
 * After ``rst_n`` rises, the first sample pair may arrive at the third ``clk``
-  edge, and the first pair after a reset must carry ``smp_sof``.
+  edge, or at the fourth when the pin changes inside the setup window of its
+  synchronizer, so a source that cannot tell waits for the fourth. The first
+  pair after a reset must carry ``smp_sof``.
 * A core reset clears both target sets, so software commits a set again once
   ``CORE_RESET`` reads 0.
 

@@ -126,14 +126,17 @@ any length, zero included.
 * A position left partial by 256 cycles of ``smp_valid`` low is discarded and
   flagged.
 * After ``rst_n`` rises, the first pair of a sector may arrive at the third
-  ``clk`` edge. The first pair after a reset must carry ``smp_sof``.
+  ``clk`` edge, or at the fourth when the pin changes inside the setup window
+  of its synchronizer, so a source that cannot tell waits for the fourth. The
+  first pair after a reset must carry ``smp_sof``.
 
 Output streams
 ==============
 
 Each position leaves as 8 hard-decision beats and 32 soft beats, in bit order.
-Both streams are fed from the same reads and stall together, so a low
-``hd_ready`` also holds the soft stream and the reverse. The markers delimit
+Both streams are fed from the same reads and stall together: the number of
+soft beats taken stays between 2 below and 11 above four times the number of
+hard-decision beats taken. The markers delimit
 sectors: ``hd_first`` and ``so_first`` on the first beat of position 0,
 ``hd_last`` and ``so_last`` on the last beat of the sector's last position.
 A formatter that counts beats between the markers therefore keeps its framing
@@ -213,7 +216,8 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes.
      - ``SECTOR_COUNT``
      - RO
      - 0x00000000
-     - [15:0] sectors completed, wrapping
+     - [15:0] sectors with at least one position, each counted when its last position leaves the
+       window, wrapping
    * - 0x01C
      - ``DROP_COUNT``
      - RO
@@ -223,11 +227,14 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes.
 Status fields:
 
 - ``OVERRUN`` is set when the output stage drops or damages a position. ``OVERRUN_POSITION`` holds
-  the first such position since ``OVERRUN`` was last clear: the sector count modulo 256 in
-  [31:24] and the position index (0 to 74) in [23:17]. It reads 0 while ``OVERRUN`` is 0.
+  the first such position since ``OVERRUN`` was last clear: the number of the sector modulo 256,
+  counting from 0 after a core reset the sectors that complete at least one position, in [31:24]
+  and the position index (0 to 74) in [23:17]. It reads 0 while ``OVERRUN`` is 0. A damaged position is reported when the write that damages it
+  lands, before it is sent.
 - ``DISCARD`` is set when a partial position is discarded.
 - ``COMMIT_PENDING`` is 1 from the commit write until the core has copied the set and the
-  handshake has returned to idle.
+  handshake has returned to idle. A commit that a core reset drops also clears it, by the time
+  ``CORE_RESET`` reads 0 again.
 - ``CORE_RESET`` is 1 while the core is in reset as seen from the AXI clock.
 
 ``DROP_COUNT`` counts every dropped or damaged position, whether or not ``OVERRUN`` is already
@@ -264,9 +271,9 @@ the holding register still carries the first set and a queue would need a second
 Both core sets are 0 after a core reset, so software commits a set before the first sector.
 
 The core holds set 0 and set 1 and a pointer to the newer complete one, ``sof_set_select``. The
-scheduler samples ``sof_set_select`` once per sector, in the cycle in which it takes in the
-sector's first position (the one that began with ``smp_sof``), and tags every position of the
-sector with it. Both detectors use the set named by the tag of the position they process. A commit
+scheduler samples ``sof_set_select`` once per sector, at the second clk edge after the one that
+takes the last pair of the sector's first position (the one that began with ``smp_sof``), and tags
+every position of the sector with it. Both detectors use the set named by the tag of the position they process. A commit
 is copied into the other set, the idle one, in a single clk cycle, and ``sof_set_select`` then names
 it. The copy waits while ``busy_set_mask`` marks the idle set as used by a position still to be
 detected, which can last up to the end of the previous sector's turbo pass.
@@ -402,7 +409,10 @@ either reset.
      - Other domain
    * - ``s_axi_aresetn`` alone
      - Every register, ``irq``, the bus state and the AXI half of the crossing return to their
-       reset values. A transfer whose handshake is incomplete is dropped without a response.
+       reset values. A transfer whose handshake is incomplete is dropped without a response. A write
+       whose register write falls at the first or second edge after the pin fell is still
+       performed, whether or not its response comes. The reset then clears the registers, so of
+       such writes only a commit can last, if the core copies it in time.
      - The core half of the crossing is held in reset from 2 or 3 clk cycles after the AXI logic
        enters reset until 2 or 3 clk cycles after it leaves. A commit the core has not copied by
        then is dropped, and one it has copied stays. Target sets and ``sof_set_select`` keep
@@ -438,6 +448,9 @@ changes inside the setup window of a synchronizer.
 - After ``s_axi_aresetn`` rises, the readies are high from the second ``s_axi_aclk`` edge, so the
   first handshake completes at the third edge. Core events are counted from two clk edges after
   that second edge.
+- After ``rst_n`` falls, a beat can still be taken at the first and second ``clk`` edges. From the
+  second edge on, ``hd_valid`` and ``so_valid`` are low, and ``CORE_RESET`` reads 1 from two
+  ``s_axi_aclk`` edges later.
 - After ``rst_n`` rises, the core half leaves reset at the second clk edge and counts events from
   that cycle on. ``CORE_RESET`` reads 0, and a commit is accepted, from two ``s_axi_aclk`` edges
   later.

@@ -351,7 +351,7 @@ only in which layers are skipped and which edges are absent.
    merges of ``P-4``                      0 to 47
    snapshot of ``P-2``                    246 of the slot before, to 47
    first-pass writes of ``P-1``           done by 160
-   turbo update of ``P-2``                done by 256 + 224
+   turbo update of ``P-2``                done by cycle 224 of the next slot
    output reads of ``P-6``                from 79, lowest bank priority
    =====================================  =======================================
 
@@ -515,7 +515,9 @@ in ``so_data[6i+5:6i]``.
 * ``hd_first`` and ``so_first`` mark the first beat of a sector, ``hd_last``
   and ``so_last`` its last beat. A sector's last position is position 74, or
   the last position received before a cut.
-* Both streams are read from the same CB reads and stall together.
+* Both streams are read from the same CB reads and stall together. The number
+  of soft beats taken stays between 2 below and 11 above four times the number
+  of hard-decision beats taken.
 * Overrun: the output can fall up to two slots behind. A position whose ring
   slot is overwritten by the first pass before it has been sent is still sent
   in full, with zeros from the CB that section Sector edges and configuration
@@ -533,8 +535,8 @@ Sector edges and configuration
 * Each position carries its sector count, its index in the sector and a
   one-bit tag that names its target set.
 * The core holds two target sets. A commit from the register block fills the
-  idle set once no position still to be detected carries its tag, and
-  ``smp_sof`` selects the newest complete set.
+  idle set once no position still to be detected carries its tag, and a
+  sector takes the newest complete set when its first position completes.
 * Overrun fill. A position is damaged when the first first-pass write of the
   position that takes over its ring slot lands before the output has read all
   of its CBs. That write, of CB 0, lands in cycle 94 of the slot in which the

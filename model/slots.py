@@ -23,7 +23,7 @@ class Sector:
 @dataclass
 class Position:
     number: int  # running count of positions, unique in a run
-    sector: int  # running count of sectors (the RTL keeps it modulo 256)
+    sector: int  # running count of sectors; the RTL numbers modulo 256 only those with a complete position
     index: int
     tag: int
     taps: tuple
