@@ -24,28 +24,31 @@ out.
 Release 2.0, not yet signed off
 -------------------------------
 
-Release 2.0 rebuilds the block from the RTL. Its release run (run r20,
-commit ``51c59f4``) is not signed off (SIGNOFF OPEN on the cell and area goals), so nothing below
-changes for hand-off yet. What the SoC team should expect from it, on run
-r20's layout:
+Release 2.0 rebuilds the block from the RTL, and main's block adds three
+repairs of the RTL to it (the output stage no longer drops a position after
+a long stall of both streams, no flush slot starts in the cycle in which a
+pair is taken, and a commit no longer waits past the last turbo pass on its
+set). Its release run (run r21, commit ``ff5aad1``) is not signed off
+(SIGNOFF OPEN on the cell and area goals), so nothing below changes for
+hand-off yet. What the SoC team should expect from it, on run r21's layout:
 
-* The die shrinks with the cells at the same 52% and 1.6:1, to 185.328 x
-  296.460 um (54,942 um2, 1.5997:1), against 186.03 x 297.54 um.
+* The die keeps 52% and 1.6:1 and comes out at 185.976 x 297.540 um
+  (55,335 um2, 1.5999:1), against 186.03 x 297.54 um.
 * Every pin keeps its edge, layer and order. Against release 1.1 the north
-  pins move by 0 to -0.720 um, the west pins by 0 to -1.104 um and the south
-  pins by 0 to -0.672 um, all towards the origin.
-* The feed points are written again for the new die
-  (``signoff/lawu_jdd.common.toml``), and ``make check-feed`` passes on them.
-* One copy draws 130.5 mW on the workload at TT (standard cells 69.5 mW,
-  SRAM models 61.0), against 143.2 mW; the static drop is VDD 1.63% and
-  VSS 1.46% at the same feed points.
-* ``clk`` insertion at SS runs from 333.1 to 470.2 ps on sign-off's
-  extraction (layout report of run r20), against 363.8 to 568.3 ps, and at
-  FF from 181.5 to 265.0 ps. A top that balances its own registers to the
+  and south pins move by 0 to -0.096 um, towards the origin, and the west
+  pins keep their places.
+* The feed points of ``signoff/lawu_jdd.common.toml`` hold for this die, and
+  ``make check-feed`` passes on them.
+* One copy draws 131.9 mW on the workload at TT (standard cells 71.0 mW,
+  SRAM models 60.9), against 143.2 mW. The static drop is VDD 1.63% and
+  VSS 1.47% at the same feed points.
+* ``clk`` insertion at SS runs from 346.3 to 503.4 ps on sign-off's
+  extraction (layout report of run r21), against 363.8 to 568.3 ps, and at
+  FF from 192.5 to 287.7 ps. A top that balances its own registers to the
   block's clock pin should take these figures, not release 1.1's.
-* The scan chains keep their ports; 15 chains carry 1,960 to 1,967 flops on
+* The scan chains keep their ports. 15 chains carry 1,975 to 1,977 flops on
   ``clk`` (release 1.1: 1,938 to 1,952) and one 274 on ``s_axi_aclk``, so
-  a full load takes 1,967 shift cycles (19.7 us at 100 MHz).
+  a full load takes 1,977 shift cycles (19.8 us at 100 MHz).
 
 The views, outline and timing figures for hand-off will come from the run that
 signs release 2.0 off.
