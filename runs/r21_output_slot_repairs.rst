@@ -344,8 +344,12 @@ main after commit ``cbd65c6``, the RTL and layout of ``ff5aad1``:
 
 The stall run kills all-module mutant 6 (the copy's select of the place
 behind the head), which survived run r21's bench. Control survivors 95 and
-104 are in the zero run. 95 needs a queued position behind the zero run
-that still holds data, and 104 a move into the zero run that waits until the
-overwrite cycle. ``tb/README.rst`` gives both and the older survivors 91, 96
-and 106. The park, a move of the head at a position boundary and the three
-drop cases are not reached by any run.
+104 are in the zero run. 95 is equivalent, since a zero run always has a CB
+reserved and so never lets a read request through. 104 needs a move into
+the zero run that waits until the overwrite cycle, and a probe over the
+bench saw no descriptor wait at all. A trial run, not kept, sent a position
+that keeps its data behind a zero run (every later slot of its ring slot a
+flush slot) and passed with and without mutant 95. ``tb/README.rst`` gives
+both survivors and the older 91, 96 and 106. The park, a move of the head
+at a position boundary and the three drop cases are not reached by any
+run.
