@@ -191,7 +191,7 @@ The policy decides polarity: under ``keep``, or with kept registers, every
 register takes one polarity, whatever the same-polarity rule says. Only the
 free policy with no kept registers lets synthesis store a register inverted
 where that absorbs an inverter, and it also removes 561 registers (constant
-or unread) and merges 174. On that netlist eqcheck proved the netlist equal
+or unread) and merges 174. On that netlist the equivalence checker proved the netlist equal
 to the RTL (exit 0, registers not paired one to one), and sign-off's
 equivalence check against its own synthesis passed. Sign-off's RTL check
 failed:

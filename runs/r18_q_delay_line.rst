@@ -42,7 +42,7 @@ no multiple of four.
 
 Both versions passed the bench (16 of 16 runs), coverage, and sign-off's
 design check. The four lines also passed the mutants check (survivors 91,
-95 and 106, none in this module, the same as on the RTL before) and eqcheck
+95 and 106, none in this module, the same as on the RTL before) and the equivalence check
 on the placed netlist (``make equiv``).
 
 .. list-table:: Whole flow and sign-off power (mW on the workload at TT)
