@@ -304,7 +304,9 @@ FORCE:
 # REGISTER-FILE DEPTH
 # The signed-off bench runs the design at its default depth. This bench runs the deepest register file that
 # the specification allows, which sign-off cannot do because its benches may not override parameters. The
-# kit's fakeram models OR a write into the old word, so run-time copies are corrected to replace it.
+# kit's fakeram models OR a write into the old word, so run-time copies are corrected to replace it. The C++ is
+# compiled without optimisation, because the bench's initial block becomes one very large function that takes
+# the compiler about 20 minutes at the default level, against half a minute here and 9 s of simulation.
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 DEPTH_BENCH := build/bench_depth12
 bench-depth12:
@@ -314,6 +316,7 @@ bench-depth12:
 	done
 	! grep -q '| (mem' $(DEPTH_BENCH)/models/*.v
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  --top-module lawu_jdd_rf12_tb -Mdir $(DEPTH_BENCH)/obj -j 4 \
 	  $(RTL_FILES) models/*.sv $(DEPTH_BENCH)/models/*.v $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  tb/lawu_jdd_bench.sv tb/lawu_jdd_rf12_tb.sv > $(DEPTH_BENCH)/build.log 2>&1
