@@ -43,208 +43,269 @@ module output_stage (
 
   import lawu_jdd_pkg::*;
 
-  localparam int QUEUE_DEPTH = 16;
+  localparam int SECTORS = 16;
+  localparam int RINGS = 8;
   localparam int BUFFER_DEPTH = 2;
-  localparam int RUN_WIDTH = 20;
-  localparam int CUT_DEPTH = 4;
-  localparam logic [6:0] LAST_INDEX = 7'(POSITIONS - 1);
 
-  // DESCRIPTOR QUEUE
-  logic [2:0]             queue_ring [QUEUE_DEPTH];
-  logic [7:0]             queue_sector [QUEUE_DEPTH];
-  logic [6:0]             queue_index [QUEUE_DEPTH];
-  logic                   queue_first [QUEUE_DEPTH];
-  logic                   queue_last [QUEUE_DEPTH];
-  logic [19:0]            queue_entry [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] queue_live;
-  logic [QUEUE_DEPTH-1:0] queue_damaged;
-  logic [3:0]             queue_head;
-  logic [3:0]             queue_tail;
-  logic [3:0]             head_following;
-  logic                   queue_full;
-  logic                   push;
+  // WAITING POSITIONS
+  // Each sector with positions still to be sent has a record: how many of
+  // its positions have arrived, whether the first and the last are among
+  // them, and which ring slots still hold data of its waiting positions. A
+  // waiting position without a ring slot is all zeros, because its slot has
+  // been overwritten since it left the window. Records shift towards
+  // record 0, the oldest, as records leave.
+  logic [6:0]           record_count [SECTORS];
+  logic                 record_first [SECTORS];
+  logic                 record_closed [SECTORS];
+  logic [RINGS-1:0]     record_mask [SECTORS];
+  logic [4:0]           records;
+  logic [SECTORS-1:0]   record_valid;
+  logic [SECTORS-1:0]   tail_select;
 
-  // ARRIVING DESCRIPTOR
-  // A descriptor that finds the queue full waits in park until a queued
-  // position is moved into the zero run, which takes at most a few cycles.
-  logic        park_valid;
-  logic [19:0] park_entry;
-  logic        arrive_valid;
-  logic [19:0] arrive_entry;
+  // The position that holds data in each ring slot: its place in its
+  // record, and its number for the overrun report.
+  logic [6:0]           ring_offset [RINGS];
+  logic [7:0]           ring_sector [RINGS];
+  logic [6:0]           ring_index [RINGS];
 
-  assign arrive_valid = park_valid || descriptor_valid;
-  assign arrive_entry = park_valid ? park_entry
-                                   : {descriptor_ring, descriptor_sector, descriptor_index, descriptor_first, descriptor_last};
-  assign head_following = queue_head + 4'd1;
-  assign queue_full = queue_live[queue_tail];
+  always_comb begin
+    for (int j = 0; j < SECTORS; j++) begin
+      record_valid[j] = 5'(j) < records;
+      tail_select[j] = 5'(j + 1) == records;
+    end
+  end
 
-  // ZERO RUN
-  // A position that has not started and whose ring slot has been overwritten
-  // is all zeros, so when the queue is full the oldest such position leaves
-  // the queue and only its count is kept. The run is sent after the position
-  // in progress and before every position still queued. Its markers follow
-  // from the index of its first position, because positions leave in order
-  // and a sector ends at index 74 or at a cut, which is recorded.
-  logic                 zero_mode;           // the position being issued is from the zero run
-  logic [RUN_WIDTH-1:0] zero_count;          // positions in the run, the one being issued included
-  logic [RUN_WIDTH-1:0] zero_sent;           // positions of the run sent since reset
-  logic [6:0]           zero_index;          // index of the run's oldest position
-  logic                 zero_first;
-  logic                 zero_last;
+  // ARRIVAL
+  // A position joins the newest record unless it starts a sector or that
+  // record is closed. A new record that finds all records in use takes the
+  // place of the oldest complete sector that has not started and holds no
+  // data. At most eight records hold data, record 0 may have started and
+  // the newest may still be open, so such a sector always exists.
+  logic [6:0]         tail_count;
+  logic               tail_closed;
+  logic               new_record;
+  logic               join_tail;
+  logic               full;
+  logic [SECTORS-1:0] droppable;
+  logic [SECTORS-1:0] drop_from;            // records at and behind the dropped one
+  logic               drop_seen;
+  logic               drop;
+  logic               lost;
+  logic [RINGS-1:0]   arrive_bit;
+  logic [RINGS-1:0]   overwrite_bit;
 
-  logic [RUN_WIDTH-1:0] cut_number [CUT_DEPTH];
-  logic [1:0]           cut_head;
-  logic [1:0]           cut_tail;
-  logic [2:0]           cut_count;
-  logic                 cut_match;
+  always_comb begin
+    tail_count = '0;
+    tail_closed = 1'b1;
+    for (int j = 0; j < SECTORS; j++) begin
+      if (tail_select[j]) begin
+        tail_count = record_count[j];
+        tail_closed = record_closed[j];
+      end
+    end
+  end
 
-  assign cut_match = cut_count != 3'd0 && cut_number[cut_head] == zero_sent;
-  assign zero_first = zero_index == 7'd0;
-  assign zero_last = zero_index == LAST_INDEX || cut_match;
+  assign new_record = descriptor_valid && (records == 5'd0 || tail_closed || descriptor_first);
+  assign join_tail = descriptor_valid && !new_record;
+  assign full = new_record && records == 5'(SECTORS);
+  assign arrive_bit = descriptor_valid ? RINGS'(1) << descriptor_ring : '0;
+  assign overwrite_bit = overwrite_valid ? RINGS'(1) << overwrite_ring : '0;
+
+  // WALKER
+  // The walker stages the next position of record 0 while the one before
+  // it is read: it finds the ring slot that holds that position's data, if
+  // any. Record 0 leaves once its last position is staged. The walker waits
+  // in a cycle that drops a record.
+  logic [6:0]       offset;                 // positions of record 0 staged
+  logic [RINGS-1:0] offset_hit;
+  logic [2:0]       hit_ring;
+  logic             stage;
+  logic             stage_last;
+  logic             pop;
+  logic             stage_valid;
+  logic [2:0]       stage_ring;
+  logic             stage_data;
+  logic             stage_first;
+  logic             stage_end;
+  logic [14:0]      stage_position;
+  logic             stage_hit;
+  logic             take;
+
+  always_comb begin
+    hit_ring = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      offset_hit[r] = record_mask[0][r] && ring_offset[r] == offset;
+      if (offset_hit[r]) begin
+        hit_ring = 3'(r);
+      end
+    end
+  end
+
+  assign stage = !stage_valid && records != 5'd0 && offset != record_count[0] && !full;
+  assign stage_last = record_closed[0] && offset + 7'd1 == record_count[0];
+  assign pop = records != 5'd0 && record_closed[0] && !full && (stage ? stage_last : offset == record_count[0]);
+
+  always_comb begin
+    for (int j = 0; j < SECTORS; j++) begin
+      droppable[j] = record_valid[j] && record_first[j] && record_closed[j] && record_mask[j] == '0 && !(j == 0 && offset != 7'd0);
+    end
+    drop_seen = 1'b0;
+    for (int j = 0; j < SECTORS; j++) begin
+      drop_seen = drop_seen || droppable[j];
+      drop_from[j] = drop_seen;
+    end
+  end
+
+  assign drop = full && |droppable;
+  assign lost = full && !(|droppable);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offset <= '0;
+    end else if (pop) begin
+      offset <= '0;
+    end else if (stage) begin
+      offset <= offset + 7'd1;
+    end
+  end
+
+  // RECORD UPDATE
+  // One cycle applies the arrival, the overwrite and the staging to every
+  // record, then closes the gap that a leaving record opens and appends
+  // the new record behind the others.
+  logic [6:0]       next_count [SECTORS+1];
+  logic             next_first [SECTORS+1];
+  logic             next_closed [SECTORS+1];
+  logic [RINGS-1:0] next_mask [SECTORS+1];
+  logic [4:0]       new_place;
+  logic             records_clk;
+
+  always_comb begin
+    for (int j = 0; j < SECTORS; j++) begin
+      next_count[j] = record_count[j] + 7'(join_tail && tail_select[j]);
+      next_first[j] = record_first[j];
+      next_closed[j] = record_closed[j] || (tail_select[j] && (new_record || (join_tail && descriptor_last)));
+      next_mask[j] = (record_mask[j] & ~overwrite_bit & ~arrive_bit & ~(j == 0 && stage ? offset_hit : '0))
+                   | (join_tail && tail_select[j] ? arrive_bit : '0);
+    end
+    next_count[SECTORS] = 7'd1;
+    next_first[SECTORS] = descriptor_first;
+    next_closed[SECTORS] = descriptor_last;
+    next_mask[SECTORS] = arrive_bit;
+  end
+
+  assign new_place = records - 5'(pop || drop);
+
+  clock_gate u_records_gate (
+    .clk        (clk),
+    .enable     (descriptor_valid || overwrite_valid || stage || pop),
+    .test_enable(scan_en),
+    .gated_clk  (records_clk)
+  );
+
+  for (genvar j = 0; j < SECTORS; j++) begin : g_record
+    logic from_next;
+    logic from_new;
+
+    assign from_next = pop || (drop && drop_from[j]);
+    assign from_new = new_record && !lost && new_place == 5'(j);
+
+    always_ff @(posedge records_clk) begin
+      if (from_new) begin
+        record_count[j] <= next_count[SECTORS];
+        record_first[j] <= next_first[SECTORS];
+        record_closed[j] <= next_closed[SECTORS];
+        record_mask[j] <= next_mask[SECTORS];
+      end else if (from_next) begin
+        record_count[j] <= next_count[j+1];
+        record_first[j] <= next_first[j+1];
+        record_closed[j] <= next_closed[j+1];
+        record_mask[j] <= next_mask[j+1];
+      end else begin
+        record_count[j] <= next_count[j];
+        record_first[j] <= next_first[j];
+        record_closed[j] <= next_closed[j];
+        record_mask[j] <= next_mask[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      records <= '0;
+    end else begin
+      records <= new_place + 5'(new_record && !lost);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_valid) begin
+      ring_offset[descriptor_ring] <= new_record ? 7'd0 : tail_count;
+      ring_sector[descriptor_ring] <= descriptor_sector;
+      ring_index[descriptor_ring] <= descriptor_index;
+    end
+  end
+
+  // STAGED POSITION
+  assign stage_hit = overwrite_valid && overwrite_ring == stage_ring;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else if (stage) begin
+      stage_valid <= 1'b1;
+    end else if (take) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage) begin
+      stage_ring <= hit_ring;
+      stage_data <= |offset_hit && !(overwrite_valid && overwrite_ring == hit_ring);
+      stage_first <= record_first[0] && offset == 7'd0;
+      stage_end <= stage_last;
+      stage_position <= {ring_sector[hit_ring], ring_index[hit_ring]};
+    end else if (stage_hit) begin
+      stage_data <= 1'b0;
+    end
+  end
 
   // CB ISSUE
-  // A damaged head entry and a zero run position issue their CBs as zeros
-  // without a read. Zeros and reads share the fetch pipeline, so they stay in
-  // CB order.
-  logic [3:0] fetch_cb;
-  logic [2:0] reserved;                      // CBs issued and not yet taken from the buffer
-  logic       head_live;                     // copy of queue_live[queue_head]
-  logic       head_damaged;                  // copy of queue_damaged[queue_head]
-  logic       read_issue;
-  logic       zero_issue;
-  logic       issue;
-  logic       advance_queue;
-  logic       advance_zero;
-  logic       buffer_pop;
+  // The current position is the one being read. One without data issues its
+  // CBs as zeros without a read. Zeros and reads share the fetch pipeline,
+  // so they stay in CB order.
+  logic [3:0]  fetch_cb;
+  logic [2:0]  reserved;                    // CBs issued and not yet taken from the buffer
+  logic        current_live;
+  logic        current_damaged;
+  logic [2:0]  current_ring;
+  logic        current_first;
+  logic        current_last;
+  logic [14:0] current_position;
+  logic        current_hit;
+  logic        read_issue;
+  logic        zero_issue;
+  logic        issue;
+  logic        advance;
+  logic        buffer_pop;
 
   assign read_issue = out_read_request && out_read_grant;
-  assign zero_issue = (zero_mode || (head_live && head_damaged)) && reserved < 3'(BUFFER_DEPTH);
+  assign zero_issue = current_live && current_damaged && reserved < 3'(BUFFER_DEPTH);
   assign issue = read_issue || zero_issue;
-  assign advance_queue = issue && fetch_cb == 4'd15 && !zero_mode;
-  assign advance_zero = issue && fetch_cb == 4'd15 && zero_mode;
-
-  // COMPRESSION
-  // It is done only in a cycle without an issue or an overwrite, so the head,
-  // the fetch count and the damage report stay still around it. The queue
-  // is full, so the oldest two entries left the window at least 14 slots ago
-  // and have normally been overwritten. Moving the entry behind a started
-  // head copies the head one place on. An entry that cannot be moved, or a
-  // full zero run or cut record, drops the arriving descriptor instead.
-  logic                   quiet;
-  logic                   head_started;
-  logic [3:0]             candidate;
-  logic                   candidate_cut;
-  logic                   movable;
-  logic                   compress;
-  logic                   compress_head;
-  logic                   compress_copy;
-  logic                   drop;
-
-  assign quiet = !out_read_request && !zero_issue && !overwrite_valid;
-  assign head_started = !zero_mode && fetch_cb != 4'd0;
-  assign candidate = head_started ? head_following : queue_head;
-  assign candidate_cut = queue_last[candidate] && queue_index[candidate] != LAST_INDEX;
-  assign movable = queue_damaged[candidate] && zero_count != '1 && !(candidate_cut && cut_count == 3'(CUT_DEPTH));
-  assign compress = arrive_valid && queue_full && quiet && movable;
-  assign compress_head = compress && !head_started;
-  assign compress_copy = compress && head_started;
-  assign drop = arrive_valid && queue_full && quiet && !movable;
-  assign push = arrive_valid && (!queue_full || compress);
+  assign advance = issue && fetch_cb == 4'd15;
+  assign take = stage_valid && (!current_live || advance);
+  assign current_hit = overwrite_valid && overwrite_ring == current_ring;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      park_valid <= 1'b0;
-    end else begin
-      park_valid <= arrive_valid && queue_full && !quiet;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (arrive_valid) begin
-      park_entry <= arrive_entry;
-    end
-  end
-
-  // QUEUE ENTRIES
-  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
-    logic entry_clk;
-    logic copy_here;
-
-    assign copy_here = compress_copy && head_following == 4'(e);
-
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     ((push && queue_tail == 4'(e)) || copy_here),
-      .test_enable(scan_en),
-      .gated_clk  (entry_clk)
-    );
-
-    logic [19:0] entry;
-
-    always_ff @(posedge entry_clk) begin
-      entry <= copy_here ? queue_entry[queue_head] : arrive_entry;
-    end
-
-    assign queue_entry[e] = entry;
-    assign queue_ring[e] = entry[19:17];
-    assign queue_sector[e] = entry[16:9];
-    assign queue_index[e] = entry[8:2];
-    assign queue_first[e] = entry[1];
-    assign queue_last[e] = entry[0];
-  end
-
-  // OVERWRITE DAMAGE
-  // overwrite_valid may follow the grant of the first first-pass write into
-  // its ring slot by one cycle, so a read granted in that cycle can already
-  // return the new CB. Its data is replaced by zeros, as is every later CB of
-  // the position, and the position counts as damaged even if that was its
-  // last CB.
-  logic [QUEUE_DEPTH-1:0] damage_match;
-  logic [QUEUE_DEPTH-1:0] damage_new;
-  logic [QUEUE_DEPTH-1:0] tail_select;
-  logic [QUEUE_DEPTH-1:0] head_select;
-  logic [QUEUE_DEPTH-1:0] following_select;
-  logic [QUEUE_DEPTH-1:0] queue_live_next;
-  logic [QUEUE_DEPTH-1:0] queue_damaged_next;
-  logic                   head_leaves;
-
-  always_comb begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      tail_select[e] = queue_tail == 4'(e);
-      head_select[e] = queue_head == 4'(e);
-      following_select[e] = head_following == 4'(e);
-      damage_match[e] = overwrite_valid && queue_ring[e] == overwrite_ring && queue_live[e];
-    end
-  end
-
-  // The slot that the head leaves can take the arriving descriptor in the
-  // same cycle, so the push is applied after the head leaves.
-  assign head_leaves = advance_queue || compress_head;
-  assign damage_new = damage_match & ~queue_damaged;
-  assign queue_live_next = (queue_live & ~(head_leaves ? head_select : '0)) | (push ? tail_select : '0);
-
-  always_comb begin
-    queue_damaged_next = (queue_damaged | damage_match) & ~(push ? tail_select : '0);
-    if (compress_copy) begin
-      queue_damaged_next = (queue_damaged_next & ~following_select) | (queue_damaged[queue_head] ? following_select : '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_live <= '0;
-      queue_damaged <= '0;
-      queue_head <= 4'd0;
-      queue_tail <= 4'd0;
+      current_live <= 1'b0;
       fetch_cb <= 4'd0;
     end else begin
-      queue_live <= queue_live_next;
-      queue_damaged <= queue_damaged_next;
-      if (push) begin
-        queue_tail <= queue_tail + 4'd1;
-      end
-      if (head_leaves || compress_copy) begin
-        queue_head <= head_following;
+      if (take) begin
+        current_live <= 1'b1;
+      end else if (advance) begin
+        current_live <= 1'b0;
       end
       if (issue) begin
         fetch_cb <= fetch_cb + 4'd1;
@@ -252,102 +313,32 @@ module output_stage (
     end
   end
 
-  // ZERO RUN STATE
   always_ff @(posedge clk) begin
-    if (rst) begin
-      zero_mode <= 1'b0;
-      zero_count <= '0;
-      zero_sent <= '0;
-      cut_head <= 2'd0;
-      cut_tail <= 2'd0;
-      cut_count <= 3'd0;
-    end else begin
-      if (advance_queue) begin
-        zero_mode <= zero_count != '0;
-      end else if (advance_zero) begin
-        zero_mode <= zero_count != RUN_WIDTH'(1);
-      end else if (compress_head) begin
-        zero_mode <= 1'b1;
-      end
-      if (compress) begin
-        zero_count <= zero_count + 1'b1;
-      end else if (advance_zero) begin
-        zero_count <= zero_count - 1'b1;
-      end
-      if (advance_zero) begin
-        zero_sent <= zero_sent + 1'b1;
-      end
-      if (compress && candidate_cut) begin
-        cut_tail <= cut_tail + 2'd1;
-      end
-      if (advance_zero && cut_match) begin
-        cut_head <= cut_head + 2'd1;
-      end
-      cut_count <= cut_count + 3'(compress && candidate_cut) - 3'(advance_zero && cut_match);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (compress && zero_count == '0) begin
-      zero_index <= queue_index[candidate];
-    end else if (advance_zero) begin
-      zero_index <= zero_last ? 7'd0 : zero_index + 7'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (compress && candidate_cut) begin
-      cut_number[cut_tail] <= zero_sent + zero_count;
-    end
-  end
-
-  // HEAD ENTRY
-  // The head's live and damaged bits are kept in their own flops, so the
-  // issue decision does not wait for a 16-way selection. A copy keeps the
-  // same head in the next place.
-  logic       head_hit;
-  logic       following_hit;
-  logic       following_live;
-  logic       following_damaged;
-
-  assign head_hit = overwrite_valid && queue_ring[queue_head] == overwrite_ring;
-  assign following_hit = overwrite_valid && queue_ring[head_following] == overwrite_ring;
-  assign following_live = queue_live[head_following] || (push && queue_tail == head_following);
-  assign following_damaged = queue_live[head_following] && (queue_damaged[head_following] || following_hit);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_live <= 1'b0;
-      head_damaged <= 1'b0;
-    end else if (head_leaves) begin
-      head_live <= following_live;
-      head_damaged <= following_damaged;
-    end else begin
-      head_live <= head_live || (push && queue_tail == queue_head);
-      head_damaged <= head_live && (head_damaged || head_hit);
+    if (take) begin
+      current_damaged <= !stage_data || stage_hit;
+      current_ring <= stage_ring;
+      current_first <= stage_first;
+      current_last <= stage_end;
+      current_position <= stage_position;
+    end else if (current_hit) begin
+      current_damaged <= 1'b1;
     end
   end
 
   // READ REQUEST
   // The request and tag leave from flops, so they are computed from the next
-  // state. The head and the entry after it are judged in parallel and the
-  // grant only picks one. An entry pushed in this cycle is requested one
-  // cycle later, and a buffer slot freed in this cycle counts from the next,
-  // which keeps the stream handshakes out of this path. No read is requested
-  // while the zero run is sent.
+  // state. An entry pushed in this cycle is requested one cycle later, and a
+  // buffer slot freed in this cycle counts from the next, which keeps the
+  // stream handshakes out of this path.
   logic [3:0] fetch_cb_next;
   logic       stay_ready;
   logic       move_ready;
-  logic       zero_mode_next;
   logic       request_next;
 
   assign fetch_cb_next = issue ? fetch_cb + 4'd1 : fetch_cb;
-  assign stay_ready = head_live && !head_damaged && !head_hit;
-  assign move_ready = queue_live[head_following] && !queue_damaged[head_following] && !following_hit;
-  assign zero_mode_next = advance_queue ? zero_count != '0
-                        : advance_zero ? zero_count != RUN_WIDTH'(1)
-                        : zero_mode || compress_head;
-  assign request_next = !zero_mode_next && (advance_queue ? move_ready : stay_ready) && 3'(reserved + 3'(issue)) < 3'(BUFFER_DEPTH);
+  assign stay_ready = current_live && !current_damaged && !current_hit;
+  assign move_ready = stage_valid && stage_data && !stage_hit;
+  assign request_next = (take ? move_ready : !advance && stay_ready) && 3'(reserved + 3'(issue)) < 3'(BUFFER_DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -358,7 +349,7 @@ module output_stage (
   end
 
   always_ff @(posedge clk) begin
-    out_read_tag <= {advance_queue ? queue_ring[head_following] : queue_ring[queue_head], fetch_cb_next};
+    out_read_tag <= {take ? stage_ring : current_ring, fetch_cb_next};
   end
 
   // FETCH PIPELINE
@@ -370,8 +361,8 @@ module output_stage (
   logic       issue_first;
   logic       issue_last;
 
-  assign issue_first = zero_mode ? zero_first : queue_first[queue_head];
-  assign issue_last = zero_mode ? zero_last : queue_last[queue_head];
+  assign issue_first = current_first;
+  assign issue_last = current_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -382,7 +373,7 @@ module output_stage (
   end
 
   always_ff @(posedge clk) begin
-    pipe_zero <= {pipe_zero[0], zero_issue || head_hit};
+    pipe_zero <= {pipe_zero[0], zero_issue || current_hit};
     pipe_odd <= {pipe_odd[0], fetch_cb[0]};
     pipe_first <= {pipe_first[0], issue_first && fetch_cb[3:1] == 3'd0};
     pipe_last <= {pipe_last[0], issue_last && fetch_cb == 4'd15};
@@ -565,70 +556,83 @@ module output_stage (
   assign hd_data = hd_out_data[63:0];
 
   // OVERRUN REPORT
-  // Each overwrite damages at most one entry that was whole, because an older
-  // entry of the same ring slot was damaged by the overwrite before. The
-  // report follows one cycle later, while the entry still holds its number.
-  logic [QUEUE_DEPTH-1:0] damage_report;
-  logic                   drop_report;
-  logic [14:0]            dropped_position;
-  logic [14:0]            damaged_position;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      damage_report <= '0;
-      drop_report <= 1'b0;
-    end else begin
-      damage_report <= damage_new;
-      drop_report <= drop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    dropped_position <= arrive_entry[16:2];
-  end
+  // A ring slot holds the data of at most one position, so an overwrite
+  // damages at most one: a waiting position, the staged one or the head.
+  // A lost arrival cannot happen (see ARRIVAL) and is reported as a drop.
+  logic [SECTORS-1:0] waiting_hit;
+  logic               stage_damage;
+  logic               current_damage;
+  logic               report;
+  logic [14:0]        report_position;
 
   always_comb begin
-    damaged_position = '0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (damage_report[e]) begin
-        damaged_position = damaged_position | {queue_sector[e], queue_index[e]};
-      end
+    for (int j = 0; j < SECTORS; j++) begin
+      waiting_hit[j] = overwrite_valid && record_valid[j] && record_mask[j][overwrite_ring];
     end
   end
+
+  assign stage_damage = stage_valid && stage_data && stage_hit;
+  assign current_damage = current_live && !current_damaged && current_hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      report <= 1'b0;
       overrun_event <= 1'b0;
     end else begin
-      overrun_event <= |damage_report || drop_report;
+      report <= |waiting_hit || stage_damage || current_damage || lost;
+      overrun_event <= report;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|damage_report) begin
-      overrun_position <= damaged_position;
-    end else if (drop_report) begin
-      overrun_position <= dropped_position;
+    if (current_damage) begin
+      report_position <= current_position;
+    end else if (stage_damage) begin
+      report_position <= stage_position;
+    end else if (|waiting_hit) begin
+      report_position <= {ring_sector[overwrite_ring], ring_index[overwrite_ring]};
+    end else if (lost) begin
+      report_position <= {descriptor_sector, descriptor_index};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report) begin
+      overrun_position <= report_position;
     end
   end
 
   // ASSERTIONS
   // Checks stay off until rst is known, because the reset synchronizer holds X
   // until its first edges.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   head_live == queue_live[queue_head] && (!head_live || head_damaged == queue_damaged[queue_head]))
-    else $error("output_stage: head flags differ from the queue");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(damage_new))
+  logic [SECTORS+1:0] damage_all;
+  logic [RINGS-1:0]   ring_shared;
+
+  assign damage_all = {waiting_hit, stage_damage, current_damage};
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      logic [SECTORS-1:0] owners;
+      for (int j = 0; j < SECTORS; j++) begin
+        owners[j] = record_valid[j] && record_mask[j][r];
+      end
+      ring_shared[r] = !$onehot0(owners);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(damage_all))
     else $error("output_stage: one overwrite damaged two positions");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ring_shared == '0)
+    else $error("output_stage: two waiting positions hold data in one ring slot");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !lost)
+    else $error("output_stage: no record to drop for a new sector");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(new_record && !descriptor_first))
+    else $error("output_stage: a later position of a sector found no open record");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(new_record && records != 5'd0 && !tail_closed))
+    else $error("output_stage: a sector started before the last one ended");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_issue && zero_issue))
-    else $error("output_stage: read granted for a damaged position");
+    else $error("output_stage: read granted for a position without data");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pipe_valid[1] && buffer_valid[buffer_write_pointer]))
     else $error("output_stage: CB buffer overrun");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park_valid && descriptor_valid))
-    else $error("output_stage: a descriptor arrived while another was parked");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park_valid && overwrite_valid && overwrite_ring == park_entry[19:17]))
-    else $error("output_stage: the parked position was overwritten");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(zero_mode && out_read_request))
-    else $error("output_stage: read requested while the zero run is sent");
 
 endmodule
