@@ -57,6 +57,11 @@ CASES = {
     # The second sector's targets are those of the first negated, so a position detected with the wrong
     # set comes out wrong.
     "commit2": (SectorSpec(22, positions(2)), SectorSpec(23, positions(4), TARGETS_NEGATED)),
+    # Sectors of two positions, so that a stall of about 30 slots leaves 16 sectors waiting at the output.
+    "twos25": tuple(SectorSpec(24 + number, positions(2)) for number in range(25)),
+    # Ten positions, then seven sectors of seven. Sent with 300 idle cycles before each of the last six, they
+    # put a flush slot in every eighth slot, in the ring slot of the first sector's last position.
+    "ring8": (SectorSpec(49, positions(10)),) + tuple(SectorSpec(50 + number, positions(7)) for number in range(7)),
 }
 
 # Runs whose slot timetable the bench checks: the order in which the case's sectors are sent and the idle
