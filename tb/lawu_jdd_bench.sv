@@ -90,6 +90,12 @@ module lawu_jdd_bench #(
   localparam int MAX_SECTORS = 32;
   localparam int NO_DAMAGE = 16;
   localparam int AXI_TIMEOUT = 2000;
+  localparam int SLOT_CYCLES = 256;
+  localparam int WINDOW_SLOTS = 6;      // a position leaves the window in the slot in which it is P-6
+  localparam int RING_POSITIONS = 8;    // APP ring slots
+  localparam int OVERWRITE_DELAY = 95;  // last pair of the overwriting position to its first first-pass write
+  localparam int MAX_WAITING = 16;      // sectors waiting at the output, the one being sent included
+  localparam int DISCARD_IDLE = 256;    // idle cycles that discard a partial position
 
   // CLOCKS
   real period_ns;
@@ -270,7 +276,13 @@ module lawu_jdd_bench #(
   bit        data_checked;        // framing alone is checked when low
   int        first_damaged_sector;
   int        first_damaged_index;
+  longint    first_damaged_cycle; // overwrite cycle of the first damaged position
   int        damaged_positions;
+  int        dropped_positions;
+  int        sector_first [$];    // first serial of each sector sent, in order
+  int        sector_size [$];
+  int        sector_of [int];     // index into sector_first, by serial
+  bit        dropped_sector [int]; // by index into sector_first
   int        fill_starts [$];     // {sector count, index, first zero CB} of each damaged position
   int        checked_positions;
 
@@ -285,7 +297,13 @@ module lawu_jdd_bench #(
     data_checked = 1'b1;
     first_damaged_sector = -1;
     first_damaged_index = -1;
+    first_damaged_cycle = 0;
     damaged_positions = 0;
+    dropped_positions = 0;
+    sector_first.delete();
+    sector_size.delete();
+    sector_of.delete();
+    dropped_sector.delete();
     fill_starts.delete();
     checked_positions = 0;
   endfunction
@@ -293,6 +311,8 @@ module lawu_jdd_bench #(
   function automatic void expect_sector(input int sector, input int pairs);
     position_t position;
 
+    sector_first.push_back(position_serial);
+    sector_size.push_back(pairs / PAIRS_PER_POSITION);
     for (int q = 0; q < pairs / PAIRS_PER_POSITION; q++) begin
       position.hd_base = sector_hd_base[sector] + q * HD_BEATS;
       position.so_base = sector_so_base[sector] + q * SO_BEATS;
@@ -301,6 +321,7 @@ module lawu_jdd_bench #(
       position.index = q;
       position.damage_allowed = damage_allowed;
       position.data_checked = data_checked;
+      sector_of[position_serial] = sector_first.size() - 1;
       hd_queue.push_back(position);
       so_queue.push_back(position);
       position_serial++;
@@ -318,6 +339,7 @@ module lawu_jdd_bench #(
   int hole_cycles;
   int hole_lengths [$]; // when set, position q of a sector waits hole_lengths[q % size]
   longint completion_cycle [int];  // cycle in which each position's last pair is taken, by serial
+  int completion_serial [longint]; // the reverse
 
   function automatic void clear_sample_driver();
     sample_abort = 1'b0;
@@ -326,6 +348,7 @@ module lawu_jdd_bench #(
     hole_cycles = 0;
     hole_lengths.delete();
     completion_cycle.delete();
+    completion_serial.delete();
   endfunction
 
   task automatic settle();
@@ -376,7 +399,10 @@ module lawu_jdd_bench #(
       smp_valid = 1'b1;
       smp_sof = (n == 0);
       {smp_r1, smp_r0} = sample_mem[sector_pair_base[sector] + n][23:0];
-      if (n % PAIRS_PER_POSITION == PAIRS_PER_POSITION - 1) completion_cycle[first_serial + n / PAIRS_PER_POSITION] = cycle;
+      if (n % PAIRS_PER_POSITION == PAIRS_PER_POSITION - 1) begin
+        completion_cycle[first_serial + n / PAIRS_PER_POSITION] = cycle;
+        completion_serial[cycle] = first_serial + n / PAIRS_PER_POSITION;
+      end
     end
   endtask
 
@@ -392,6 +418,85 @@ module lawu_jdd_bench #(
     while (sectors_started < count) @(posedge clk);
     repeat (extra_cycles) @(posedge clk);
   endtask
+
+  // SLOT FOLLOWER
+  // The bench follows the slot timetable on the sample pins, so it knows which
+  // later position takes over the ring slot of each position. A flush slot
+  // takes a slot number, and so a ring slot, but writes nothing into it.
+  int     slot_count;
+  longint slot_start;
+  int     slot_pairs;
+  int     slot_idle;
+  longint slot_pending;             // start of the slot of a completed position, or -1
+  longint pending_completion;
+  int     pending_serial;
+  int     last_position_slot;
+  int     ring_owner [RING_POSITIONS];
+  longint slot_cycle [int];         // start of each slot, by slot number
+  int     position_slot [int];      // slot number, by serial
+  longint overwrite_cycle [int];    // first first-pass write into the position's ring slot by a later position, by serial
+
+  function automatic void clear_slot_follower();
+    slot_count = 0;
+    slot_start = 0;
+    slot_pairs = 0;
+    slot_idle = 0;
+    slot_pending = -1;
+    pending_completion = 0;
+    pending_serial = -1;
+    last_position_slot = -WINDOW_SLOTS;
+    foreach (ring_owner[r]) ring_owner[r] = -1;
+    slot_cycle.delete();
+    position_slot.delete();
+    overwrite_cycle.delete();
+  endfunction
+
+  function automatic void start_slot(input bit with_position);
+    int ring;
+
+    ring = slot_count % RING_POSITIONS;
+    slot_start = cycle;
+    slot_cycle[slot_count] = cycle;
+    if (with_position) begin
+      if (ring_owner[ring] >= 0) overwrite_cycle[ring_owner[ring]] = pending_completion + OVERWRITE_DELAY;
+      ring_owner[ring] = pending_serial;
+      if (pending_serial >= 0) position_slot[pending_serial] = slot_count;
+      last_position_slot = slot_count;
+    end
+    slot_count++;
+  endfunction
+
+  always @(posedge clk) begin
+    bit taken;
+
+    taken = smp_valid === 1'b1;
+    if (!rst_n) begin
+      clear_slot_follower();
+    end else begin
+      if (slot_pending == cycle) begin
+        start_slot(1'b1);
+        slot_pending = -1;
+      end else if (slot_pending < 0 && slot_count > 0 && cycle >= slot_start + SLOT_CYCLES
+                   && last_position_slot >= slot_count - WINDOW_SLOTS && !taken && slot_pairs == 0) begin
+        start_slot(1'b0);
+      end
+
+      if (taken) begin
+        if (smp_sof) slot_pairs = 0;
+        slot_idle = 0;
+        slot_pairs++;
+        if (slot_pairs == PAIRS_PER_POSITION) begin
+          slot_pending = cycle + 1;
+          pending_completion = cycle;
+          pending_serial = completion_serial.exists(cycle) ? completion_serial[cycle] : -1;
+          slot_pairs = 0;
+        end
+      end else if (slot_pairs != 0) begin
+        slot_idle++;
+        if (slot_idle == DISCARD_IDLE) slot_pairs = 0;
+      end
+    end
+  end
 
   // READY PATTERNS
   typedef enum int {READY_HIGH, READY_RANDOM, READY_BURSTY, READY_HELD, READY_BOTH_HELD} ready_mode_t;
@@ -450,7 +555,9 @@ module lawu_jdd_bench #(
 
   // OUTPUT CHECKS
   // A CB reaches the output as the model has it or, in a position damaged by
-  // an overrun, as zeros from the first overwritten CB on.
+  // an overrun, as zeros from the first overwritten CB on. A CB whose beat is
+  // taken before its ring slot is overwritten was read before that too, so it
+  // must keep its data.
   bit core_in_reset;
   int hd_beat;
   int so_beat;
@@ -461,6 +568,8 @@ module lawu_jdd_bench #(
   int sector_first_beat [$];
   longint first_beat_cycle [int];  // cycle of each position's first hd beat, by serial
   bit all_zero [int];              // positions that must come out as zeros, by serial
+  int zero_fill [int];             // first zero CB of each position sent, by serial
+  longint sent_cycle [int];        // cycle in which each position's last beat is taken, by serial
 
   function automatic void clear_output_checks();
     core_in_reset = 1'b1;
@@ -473,10 +582,32 @@ module lawu_jdd_bench #(
     sector_first_beat.delete();
     first_beat_cycle.delete();
     all_zero.delete();
+    zero_fill.delete();
+    sent_cycle.delete();
   endfunction
 
-  function automatic void check_cb(input string stream, input position_t position, input int cb, input bit equal, input bit zero, inout int zero_from);
+  function automatic bit ring_slot_kept(input position_t position);
+    return !overwrite_cycle.exists(position.serial) || cycle < overwrite_cycle[position.serial];
+  endfunction
+
+  // The overrun flag names the position whose damaging write landed first.
+  function automatic void note_damage(input position_t position);
+    longint overwrite;
+
+    overwrite = overwrite_cycle.exists(position.serial) ? overwrite_cycle[position.serial] : longint'(1) << 62;
+    if (first_damaged_sector < 0 || overwrite < first_damaged_cycle) begin
+      first_damaged_sector = position.sector_count;
+      first_damaged_index = position.index;
+      first_damaged_cycle = overwrite;
+    end
+  endfunction
+
+  function automatic void check_cb(input string stream, input position_t position, input int cb, input bit equal, input bit zero, input bit kept, inout int zero_from);
     if (!position.data_checked) return;
+    if (kept && zero && !equal && position.damage_allowed) begin
+      fail($sformatf("%s CB %0d of sector %0d position %0d zero filled, though its beat was taken before the position's ring slot was overwritten",
+                     stream, cb, position.sector_count, position.index));
+    end
     if (zero_from == NO_DAMAGE && equal) return;
     if (zero && zero_from != NO_DAMAGE) return;
     if (zero && position.damage_allowed) begin
@@ -505,6 +636,8 @@ module lawu_jdd_bench #(
                      hd_damage[position.serial], so_damage[position.serial], position.sector_count, position.index));
     end
     checked_positions++;
+    zero_fill[position.serial] = zero_from;
+    sent_cycle[position.serial] = cycle;
     if (all_zero.exists(position.serial) && zero_from != 0) begin
       fail($sformatf("sector %0d position %0d carries data up to CB %0d, though its ring slot was overwritten while it was still queued",
                      position.sector_count, position.index, zero_from - 1));
@@ -514,10 +647,7 @@ module lawu_jdd_bench #(
       fill_starts.push_back(position.sector_count);
       fill_starts.push_back(position.index);
       fill_starts.push_back(zero_from);
-      if (first_damaged_sector < 0) begin
-        first_damaged_sector = position.sector_count;
-        first_damaged_index = position.index;
-      end
+      note_damage(position);
     end
     hd_damage.delete(position.serial);
     so_damage.delete(position.serial);
@@ -548,7 +678,7 @@ module lawu_jdd_bench #(
         for (int half = 0; half < 2; half++) begin
           equal = hd_data[32 * half +: 32] === line[32 * half +: 32];
           zero = hd_data[32 * half +: 32] === 32'd0;
-          check_cb("hd", position, 2 * hd_beat + half, equal, zero, hd_zero_from);
+          check_cb("hd", position, 2 * hd_beat + half, equal, zero, ring_slot_kept(position), hd_zero_from);
         end
         hd_beats_taken++;
         hd_beat++;
@@ -582,7 +712,7 @@ module lawu_jdd_bench #(
             fail($sformatf("so CB %0d zero filled in part, sector %0d position %0d", so_beat / 2, position.sector_count, position.index));
           end
         end
-        check_cb("so", position, so_beat / 2, equal, zero, so_zero_from);
+        check_cb("so", position, so_beat / 2, equal, zero, ring_slot_kept(position), so_zero_from);
         so_beat++;
         if (so_beat == SO_BEATS) begin
           position_finished("so", position, so_zero_from);
@@ -1382,37 +1512,157 @@ module lawu_jdd_bench #(
   // given number of slots. A position behind the head that has its ring slot
   // overwritten before the readies return cannot have been read, so it must
   // come out as zeros.
-  localparam int SLOT_CYCLES = 256;
   localparam int STALL_START = 60;      // cycle of the head's P-6 slot
-  localparam int RING_POSITIONS = 8;    // APP ring slots
-  localparam int OVERWRITE_DELAY = 95;  // last pair of the overwriting position to its first first-pass write
 
-  task automatic stall_outputs(input int head, input int slots);
+  task automatic stall_outputs(input int head, input int slots, input int extra_cycles = 0);
     longint start;
-    int serial;
 
-    while (!completion_cycle.exists(head + 6)) @(posedge clk);
-    start = completion_cycle[head + 6] + 1 + STALL_START;
+    while (!completion_cycle.exists(head + WINDOW_SLOTS)) @(posedge clk);
+    start = completion_cycle[head + WINDOW_SLOTS] + 1 + STALL_START;
+    hold_readies(head, start, start + slots * SLOT_CYCLES + extra_cycles);
+  endtask
+
+  // The late positions and the dropped sectors are settled before the
+  // readies return, while the output still holds every position behind the
+  // head.
+  int     stall_head;
+  longint stall_stop;
+
+  task automatic hold_readies(input int head, input longint start, input longint stop);
+    int late;
+
     do begin
       @(posedge clk);
       settle();
     end while (cycle < start - 1);
     hd_held = 1'b0;
-    repeat (slots * SLOT_CYCLES) begin
+    while (cycle < stop - 1) begin
       @(posedge clk);
       settle();
     end
-    hd_held = 1'b1;
 
-    serial = head + 1;
-    while (completion_cycle.exists(serial + RING_POSITIONS)
-           && completion_cycle[serial + RING_POSITIONS] + OVERWRITE_DELAY <= start + slots * SLOT_CYCLES) begin
-      all_zero[serial] = 1'b1;
-      serial++;
+    drop_waiting_sectors(head, start, stop);
+    stall_head = head;
+    stall_stop = stop;
+    late = 0;
+    for (int serial = head + 1; serial < position_serial; serial++) begin
+      if (overwrite_cycle.exists(serial) && overwrite_cycle[serial] <= stop && !dropped_sector.exists(sector_of[serial])) begin
+        all_zero[serial] = 1'b1;
+        late++;
+      end
     end
-    $display("stall of %0d slots from cycle %0d: the %0d positions after the head must be all zeros",
-             slots, start, serial - head - 1);
+    hd_held = 1'b1;
+    $display("stall of %0d cycles from cycle %0d: the %0d positions after the head must be all zeros",
+             stop - start, start, late);
   endtask
+
+  // DROPPED SECTORS
+  // Of the sectors at the output, the one at the head has started to be sent.
+  // A queued position is all zeros once its ring slot is overwritten, and an
+  // overwrite inside the slot of a leave may fall on either side of it, so
+  // the bench stops there rather than guess.
+  typedef enum int {SECTOR_HOLDS_DATA, SECTOR_ZERO, SECTOR_UNSURE} sector_state_t;
+
+  function automatic sector_state_t sector_state(input int sector, input longint leave_start);
+    sector_state_t state;
+
+    state = SECTOR_ZERO;
+    for (int serial = sector_first[sector]; serial < sector_first[sector] + sector_size[sector]; serial++) begin
+      if (!overwrite_cycle.exists(serial) || overwrite_cycle[serial] >= leave_start + SLOT_CYCLES) return SECTOR_HOLDS_DATA;
+      if (overwrite_cycle[serial] >= leave_start) state = SECTOR_UNSURE;
+    end
+    return state;
+  endfunction
+
+  function automatic void drop_sector(input int sector);
+    position_t position;
+
+    for (int serial = sector_first[sector]; serial < sector_first[sector] + sector_size[sector]; serial++) begin
+      position.serial = -1;
+      foreach (hd_queue[i]) begin
+        if (hd_queue[i].serial == serial) begin
+          if (i == 0 && hd_beat != 0) fail($sformatf("bench: sector %0d dropped after its first hd beat", sector));
+          position = hd_queue[i];
+          hd_queue.delete(i);
+          break;
+        end
+      end
+      foreach (so_queue[i]) begin
+        if (so_queue[i].serial == serial) begin
+          if (i == 0 && so_beat != 0) fail($sformatf("bench: sector %0d dropped after its first so beat", sector));
+          so_queue.delete(i);
+          break;
+        end
+      end
+      if (position.serial != serial) fail($sformatf("bench: serial %0d to be dropped is not queued", serial));
+      note_damage(position);
+      dropped_positions++;
+    end
+    dropped_sector[sector] = 1'b1;
+    $display("sector %0d (%0d positions from serial %0d) must be dropped", position.sector_count, sector_size[sector], sector_first[sector]);
+  endfunction
+
+  // Each sector waits from the leave of its first position. Nothing is sent
+  // between start and stop, so the count rises by one at each such leave
+  // and falls only by the drops.
+  function automatic void drop_waiting_sectors(input int head, input longint start, input longint stop);
+    int waiting [$];
+    int leave_slot;
+    longint leave_start;
+    int choice;
+
+    for (int sector = sector_of[head]; sector < sector_first.size(); sector++) begin
+      if (!position_slot.exists(sector_first[sector])) break;
+      leave_slot = position_slot[sector_first[sector]] + WINDOW_SLOTS;
+      if (!slot_cycle.exists(leave_slot) || slot_cycle[leave_slot] >= stop) break;
+      leave_start = slot_cycle[leave_slot];
+      if (waiting.size() == MAX_WAITING) begin
+        if (leave_start < start || leave_start + SLOT_CYCLES > stop) begin
+          fail($sformatf("bench: %0d sectors wait when the first position of serial %0d leaves the window in a slot that the stall covers only in part",
+                         MAX_WAITING, sector_first[sector]));
+        end
+        choice = -1;
+        for (int w = 1; w < waiting.size() && choice < 0; w++) begin
+          case (sector_state(waiting[w], leave_start))
+            SECTOR_ZERO: choice = w;
+            SECTOR_UNSURE: fail($sformatf("bench: the sector from serial %0d is overwritten in the slot in which serial %0d leaves the window",
+                                          sector_first[waiting[w]], sector_first[sector]));
+            default: ;
+          endcase
+        end
+        if (choice < 0) fail($sformatf("no waiting sector can be dropped when serial %0d leaves the window", sector_first[sector]));
+        drop_sector(waiting[choice]);
+        waiting.delete(choice);
+      end
+      waiting.push_back(sector);
+    end
+  endfunction
+
+  // After the readies return, a further leave must find fewer than 16
+  // sectors waiting, or the rule allows a drop that the bench has not
+  // settled.
+  function automatic void expect_no_late_drop(input int head, input longint stop);
+    int waiting;
+    int leave_slot;
+
+    for (int sector = sector_of[head]; sector < sector_first.size(); sector++) begin
+      if (!position_slot.exists(sector_first[sector])) fail($sformatf("bench: no slot seen for serial %0d", sector_first[sector]));
+      leave_slot = position_slot[sector_first[sector]] + WINDOW_SLOTS;
+      if (!slot_cycle.exists(leave_slot)) fail($sformatf("bench: serial %0d never left the window", sector_first[sector]));
+      if (slot_cycle[leave_slot] < stop) continue;
+      waiting = 0;
+      for (int older = sector_of[head]; older < sector; older++) begin
+        int last;
+
+        last = sector_first[older] + sector_size[older] - 1;
+        if (!dropped_sector.exists(older) && (!sent_cycle.exists(last) || sent_cycle[last] >= slot_cycle[leave_slot])) waiting++;
+      end
+      if (waiting >= MAX_WAITING) begin
+        fail($sformatf("bench: %0d sectors still wait when the first position of serial %0d leaves the window in cycle %0d after the stall",
+                       waiting, sector_first[sector], slot_cycle[leave_slot]));
+      end
+    end
+  endfunction
 
   task automatic expect_overrun_status(input int drops, input string what);
     logic [31:0] status;
@@ -1479,6 +1729,143 @@ module lawu_jdd_bench #(
     expect_quiet_output(300);
     axi_expect(REG_DROP_COUNT, 32'hFFFF, damaged_positions, "damaged positions after the sector that follows the stalls");
     expect_clean_status("after the sector that follows the stalls");
+  endtask
+
+  // SHORT SECTORS UNDER LONG STALLS
+  // Sectors of two or seven positions, so that many sectors wait at the
+  // output. Every position must come out in order with its sector's markers.
+  // Behind the head, a position whose ring slot was overwritten during the
+  // stall is all zeros, and one whose slot was not keeps its data up to the
+  // CB read at the overwrite. The flag names the first damaged or dropped
+  // position, and DROP_COUNT counts a dropped position twice, once for its
+  // damage.
+  localparam string LONG_STALL_RULE = {"however long both streams stall, every position is sent in full with its markers, ",
+                                       "a position that still holds data is sent with that data, and a sector is never sent in part"};
+  localparam int TWOS_FLUSH_SECTOR = 17;  // follows 300 idle cycles in stall_short
+  localparam int TWOS_KEPT = 26;          // its ring slot is next taken by a flush slot
+  localparam int TWOS_TAKEOVER = 41;      // first position to write into that ring slot again
+  localparam int RING_KEPT = 9;           // last position of the first sector of ring8
+  localparam int DROP_STALL_SLOTS = 39;
+  localparam int DROP_HEAD_BEATS = 2;     // hd beats of the head taken before the stall of stall_drop
+
+  task automatic start_stall_run(input string name);
+    load_case(name, case_first, case_count);
+    watchdog_cycles = 40000;
+    start_run();
+    commit_targets(sector_taps[case_first]);
+    ready_mode = READY_BOTH_HELD;
+    hd_held = 1'b1;
+    damage_allowed = 1'b1;
+    rule_checked = LONG_STALL_RULE;
+  endtask
+
+  task automatic finish_stall_run();
+    wait_output_done(16000);
+    $display("%s: %0d positions sent, %0d damaged, %0d dropped", test_name, checked_positions, damaged_positions, dropped_positions);
+    expect_overrun_status(damaged_positions + 2 * dropped_positions, "after the stall");
+    expect_no_late_drop(stall_head, stall_stop);
+  endtask
+
+  function automatic void expect_kept(input int serial);
+    if (!zero_fill.exists(serial)) fail($sformatf("position of serial %0d not sent", serial));
+    if (zero_fill[serial] != NO_DAMAGE) begin
+      fail($sformatf("sector %0d position %0d zero from CB %0d, though no position had written into its ring slot when it was sent",
+                     sector_of[serial], serial - sector_first[sector_of[serial]], zero_fill[serial]));
+    end
+  endfunction
+
+  // 25 sectors of two positions, with 300 idle cycles before sector 17, and
+  // both readies low up to cycle 100 of slot 33. Slot 34 is a flush slot in
+  // ring slot 2, so position 26 keeps its data until slot 42.
+  task automatic run_stall_short();
+    int head;
+
+    start_stall_run("twos25");
+    head = position_serial;
+    fork
+      begin
+        for (int s = 0; s < case_count; s++) begin
+          if (s == TWOS_FLUSH_SECTOR) idle_samples(300);
+          send_sector(case_first + s);
+        end
+        idle_samples(1);
+      end
+      stall_outputs(head, 27, 40);
+    join
+    wait_output_done(16000);
+    if (!overwrite_cycle.exists(head + TWOS_KEPT) || overwrite_cycle[head + TWOS_KEPT] != completion_cycle[head + TWOS_TAKEOVER] + OVERWRITE_DELAY) begin
+      fail("bench: the flush slot after sector 16 does not take the ring slot of position 26");
+    end
+    expect_kept(head + TWOS_KEPT);
+    finish_stall_run();
+  endtask
+
+  // 24 sectors of two positions back to back, both readies low for 30
+  // slots. Sixteen sectors wait at the end, one short of a drop.
+  task automatic run_stall_sixteen();
+    int head;
+
+    start_stall_run("twos25");
+    head = position_serial;
+    fork
+      begin
+        for (int s = 0; s < case_count - 1; s++) send_sector(case_first + s);
+        idle_samples(1);
+      end
+      stall_outputs(head, 30);
+    join
+    finish_stall_run();
+  endtask
+
+  // Ten positions, seven at once, then six sectors of seven after 300 idle
+  // cycles each. Every later slot of ring slot 1 is a flush slot, so
+  // position 9 is never overwritten.
+  task automatic run_stall_ring();
+    int head;
+
+    start_stall_run("ring8");
+    head = position_serial;
+    fork
+      begin
+        for (int s = 0; s < case_count; s++) begin
+          if (s > 1) idle_samples(300);
+          send_sector(case_first + s);
+        end
+        idle_samples(1);
+      end
+      stall_outputs(head, 40);
+    join
+    wait_output_done(16000);
+    if (overwrite_cycle.exists(head + RING_KEPT)) fail("bench: a position wrote into the ring slot of the first sector's last position");
+    expect_kept(head + RING_KEPT);
+    finish_stall_run();
+  endtask
+
+  // 24 sectors of two positions back to back. Both readies drop after the
+  // head's first two beats and return in cycle 60 of slot 45, an odd slot,
+  // so that no sector's first position leaves the window in the slot in
+  // which the output starts again.
+  task automatic run_stall_drop();
+    int head;
+    longint stop;
+
+    start_stall_run("twos25");
+    rule_checked = {LONG_STALL_RULE, ", and a whole all-zero sector is dropped only when a further sector leaves the window while 16 wait"};
+    head = position_serial;
+    fork
+      begin
+        for (int s = 0; s < case_count - 1; s++) send_sector(case_first + s);
+        idle_samples(1);
+      end
+      begin
+        while (!completion_cycle.exists(head + WINDOW_SLOTS)) @(posedge clk);
+        stop = completion_cycle[head + WINDOW_SLOTS] + 1 + STALL_START + DROP_STALL_SLOTS * SLOT_CYCLES;
+        while (hd_beats_taken < DROP_HEAD_BEATS) @(posedge clk);
+        hold_readies(head, cycle + 1, stop);
+      end
+    join
+    if (dropped_positions == 0) fail("bench: the stall never left 16 sectors waiting");
+    finish_stall_run();
   endtask
 
   // Sectors A, B, B, A back to back. Each later set is committed 100 cycles
@@ -1879,6 +2266,7 @@ module lawu_jdd_bench #(
     clear_vectors();
     clear_expected();
     clear_sample_driver();
+    clear_slot_follower();
     clear_readies();
     clear_output_checks();
     clear_reset_checks();
@@ -1953,6 +2341,10 @@ module lawu_jdd_bench #(
         "reset_both": run_reset_both();
         "drains": run_drains();
         "stall": run_stall();
+        "stall_short": run_stall_short();
+        "stall_sixteen": run_stall_sixteen();
+        "stall_ring": run_stall_ring();
+        "stall_drop": run_stall_drop();
         "flush_edge": run_flush_edge();
         "commit_busy": run_commit_busy();
         default: fail({"unknown test '", test_name, "'"});
