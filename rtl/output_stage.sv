@@ -77,15 +77,20 @@ module output_stage (
 
   // ARRIVAL
   // A position joins the newest record unless it starts a sector or that
-  // record is closed. A new record that finds all records in use takes the
-  // place of the oldest complete sector that has not started and holds no
-  // data. At most eight records hold data, record 0 may have started and
-  // the newest may still be open, so such a sector always exists.
+  // record is closed. A sector waits until the last CB of its last position
+  // is issued, and its record leaves when that position is staged, so the
+  // waiting sectors are the records and up to two sectors whose last
+  // positions are staged or being read. A new sector that finds 16 waiting
+  // takes the place of the oldest complete sector that holds no data and of
+  // which no position is staged or being read. At most eight records hold
+  // data, record 0 may have started and the newest may still be open, and at
+  // least 14 records are in use, so such a sector always exists.
   logic [6:0]         tail_count;
   logic               tail_closed;
   logic               new_record;
   logic               join_tail;
   logic               full;
+  logic [1:0]         leaving;              // sectors without a record that still wait
   logic [SECTORS-1:0] droppable;
   logic [SECTORS-1:0] drop_from;            // records at and behind the dropped one
   logic               drop_seen;
@@ -107,7 +112,7 @@ module output_stage (
 
   assign new_record = descriptor_valid && (records == 5'd0 || tail_closed || descriptor_first);
   assign join_tail = descriptor_valid && !new_record;
-  assign full = new_record && records == 5'(SECTORS);
+  assign full = new_record && records + 5'(leaving) >= 5'(SECTORS);
   assign arrive_bit = descriptor_valid ? RINGS'(1) << descriptor_ring : '0;
   assign overwrite_bit = overwrite_valid ? RINGS'(1) << overwrite_ring : '0;
 
@@ -147,7 +152,8 @@ module output_stage (
 
   always_comb begin
     for (int j = 0; j < SECTORS; j++) begin
-      droppable[j] = record_valid[j] && record_first[j] && record_closed[j] && record_mask[j] == '0 && !(j == 0 && offset != 7'd0);
+      droppable[j] = record_valid[j] && record_first[j] && record_closed[j] && record_mask[j] == '0
+                   && !(j == 0 && (offset != 7'd0 || !stage_valid));
     end
     drop_seen = 1'b0;
     for (int j = 0; j < SECTORS; j++) begin
@@ -322,6 +328,14 @@ module output_stage (
       current_position <= stage_position;
     end else if (current_hit) begin
       current_damaged <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      leaving <= 2'd0;
+    end else begin
+      leaving <= leaving + 2'(pop && stage) - 2'(advance && current_last);
     end
   end
 
@@ -630,6 +644,10 @@ module output_stage (
     else $error("output_stage: a later position of a sector found no open record");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(new_record && records != 5'd0 && !tail_closed))
     else $error("output_stage: a sector started before the last one ended");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) records + 5'(leaving) <= 5'(SECTORS) && leaving != 2'd3)
+    else $error("output_stage: more than 16 sectors wait");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(leaving == 2'd0 && advance && current_last))
+    else $error("output_stage: a sector ended that had not left its record");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_issue && zero_issue))
     else $error("output_stage: read granted for a position without data");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pipe_valid[1] && buffer_valid[buffer_write_pointer]))
