@@ -123,8 +123,11 @@ test or run that covers it. Bench runs are named as ``+test=NAME``.
      - Dropping a position on overrun shifts the formatter's count of
        positions.
      - high
-     - No position is ever omitted (DR-6). The markers delimit sectors.
-     - ``overrun``.
+     - No position that holds data is ever omitted, and no sector is sent
+       in part (DR-6). A whole sector of zeros is omitted only when a 17th
+       sector would wait at the output (interface note, section Output
+       streams). The markers delimit sectors.
+     - ``overrun``, ``stall``, ``stall_short``, ``stall_drop``.
    * - R2-4
      - An aborted sector corrupts the good sector that follows.
      - high
@@ -180,12 +183,14 @@ test or run that covers it. Bench runs are named as ``+test=NAME``.
        for about 16 slots (4,000 cycles) fills the queue, and the next
        position is then dropped whole and flagged, against R2-3.
      - low
-     - Closed. When the queue is full, its oldest position that has not
-       started and whose ring slot has been overwritten leaves it for a zero
-       run, which keeps a count and the sector ends and is sent as zeros
-       with its markers. A drop remains only in the three cases that the
-       interface note gives, section Output streams.
-     - ``stall``, ``overrun``.
+     - Closed. The output stage keeps a record for each waiting sector,
+       with the ring slots that still hold data of its positions. A waiting
+       position without one is sent as zeros, with its markers. At most 16
+       sectors wait; for a 17th, the oldest whole sector of zeros that is not
+       being read is dropped whole, so no position with data is dropped and
+       no sector is sent in part.
+     - ``stall``, ``stall_short``, ``stall_sixteen``, ``stall_ring``,
+       ``stall_drop``, ``overrun``.
    * - OWN-7
      - Both streams stall together and their stalls add, so a bursty ready
        pattern with lows of 250 cycles on each stream overran the two-slot

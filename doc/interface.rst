@@ -148,14 +148,19 @@ after an overrun.
   lands 95 cycles after the last sample pair of that position. The CBs
   that the output stage has read before that cycle keep their data, and the
   CB read in that cycle or later, with every CB after it, is sent as zeros.
-  A position that is still queued then is all zeros. The overrun flag is set
+  A position that is still waiting then is all zeros. The overrun flag is set
   with the number of the first damaged position.
-* However long both streams stall, every position is sent. A position is
-  dropped whole, and counted as such, only in three cases. Beyond the newest
-  16 positions that wait, more than four end a sector before position 74, or
-  more than 1,048,575 wait. Or 16 positions wait and the oldest of them not
-  yet started still holds data, which needs a flush slot in every eighth slot
-  since that position left the window.
+* However long both streams stall, every position is sent in full with its
+  markers, a position is sent with its data while its ring slot still holds
+  them, and a sector is sent whole or not at all. A sector waits at the output
+  from the leave of its first position until the last CB of its last position
+  has been read, and at most 16 sectors wait. When the first position of
+  another sector leaves the window while 16 wait, the oldest waiting sector
+  is dropped whole that has left the window whole, each of whose positions
+  has had its ring slot overwritten since it left, and of which no position
+  is being read or is the next to be read. Such a sector always exists, since at most eight
+  waiting positions hold data, one in each ring slot. Its positions were
+  counted and flagged when they were damaged.
 * ``hd_valid`` and ``so_valid`` are low while the core is in reset. A beat is
   transferred in a cycle with valid and ready high.
 
@@ -222,11 +227,11 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes.
      - ``DROP_COUNT``
      - RO
      - 0x00000000
-     - [15:0] positions dropped or damaged at the output, wrapping
+     - [15:0] positions damaged at the output, wrapping
 
 Status fields:
 
-- ``OVERRUN`` is set when the output stage drops or damages a position. ``OVERRUN_POSITION`` holds
+- ``OVERRUN`` is set when the output stage damages a position. ``OVERRUN_POSITION`` holds
   the first such position since ``OVERRUN`` was last clear: the number of the sector modulo 256,
   counting from 0 after a core reset the sectors that complete at least one position, in [31:24]
   and the position index (0 to 74) in [23:17]. It reads 0 while ``OVERRUN`` is 0. A damaged position is reported when the write that damages it
@@ -237,8 +242,8 @@ Status fields:
   ``CORE_RESET`` reads 0 again.
 - ``CORE_RESET`` is 1 while the core is in reset as seen from the AXI clock.
 
-``DROP_COUNT`` counts every dropped or damaged position, whether or not ``OVERRUN`` is already
-set. The counters count from the last AXI reset and are not cleared by a core reset.
+``DROP_COUNT`` counts every damaged position once, whether or not ``OVERRUN`` is already set. A
+dropped position is always damaged first, so it is counted then. The counters count from the last AXI reset and are not cleared by a core reset.
 
 Bus behaviour
 -------------
@@ -297,7 +302,7 @@ detected, which can last up to the end of the previous sector's turbo pass.
      - Bit t is 1 while any position still to be detected carries tag t.
    * - ``overrun_event``, ``overrun_position[14:0]``
      - in
-     - One-cycle pulse for each dropped or damaged position, with its sector count modulo 256 in
+     - One-cycle pulse for each damaged position, with its sector count modulo 256 in
        [14:7] and index in [6:0].
    * - ``discard_event``, ``sector_done``
      - in

@@ -1736,9 +1736,8 @@ module lawu_jdd_bench #(
   // output. Every position must come out in order with its sector's markers.
   // Behind the head, a position whose ring slot was overwritten during the
   // stall is all zeros, and one whose slot was not keeps its data up to the
-  // CB read at the overwrite. The flag names the first damaged or dropped
-  // position, and DROP_COUNT counts a dropped position twice, once for its
-  // damage.
+  // CB read at the overwrite. The flag names the first damaged position,
+  // and DROP_COUNT counts a dropped position once, for its damage.
   localparam string LONG_STALL_RULE = {"however long both streams stall, every position is sent in full with its markers, ",
                                        "a position that still holds data is sent with that data, and a sector is never sent in part"};
   localparam int TWOS_FLUSH_SECTOR = 17;  // follows 300 idle cycles in stall_short
@@ -1762,7 +1761,7 @@ module lawu_jdd_bench #(
   task automatic finish_stall_run();
     wait_output_done(16000);
     $display("%s: %0d positions sent, %0d damaged, %0d dropped", test_name, checked_positions, damaged_positions, dropped_positions);
-    expect_overrun_status(damaged_positions + 2 * dropped_positions, "after the stall");
+    expect_overrun_status(damaged_positions + dropped_positions, "after the stall");
     expect_no_late_drop(stall_head, stall_stop);
   endtask
 
