@@ -38,7 +38,7 @@ CHECKS_DIR ?= $(BUILD)
 include views.mk
 
 .PHONY: flow synth floorplan pdn scan place stitch cts grt route eco gds signoff own-checks feed-points check-feed check-feed-bad block-picture routed-picture early check-floorplan check-floorplan-bad check-chains FORCE
-.PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12 picture
+.PHONY: ci equiv equiv-bad vectors model-report test-model bench bench-depth12 output-stage-random picture
 flow: place
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -286,7 +286,7 @@ bench:
 
 # CONTINUOUS INTEGRATION
 # Each step runs in its own make, in this order, and the first failure ends the run.
-CI_STEPS := test-model bench bench-depth12 flow equiv early check-floorplan check-floorplan-bad
+CI_STEPS := test-model bench bench-depth12 output-stage-random flow equiv early check-floorplan check-floorplan-bad
 
 ci:
 	@start=$$SECONDS; \
@@ -323,6 +323,23 @@ bench-depth12:
 	$(DEPTH_BENCH)/obj/Vlawu_jdd_rf12_tb +period_ns=1.0 | tee $(DEPTH_BENCH)/run.log | tail -n 3
 	grep -qx 'BENCH PASS' $(DEPTH_BENCH)/run.log
 	! grep -q 'BENCH FAIL' $(DEPTH_BENCH)/run.log
+
+# OUTPUT STAGE ALONE
+# The output stage under random sector lengths, flush slots and long stalls of both streams, for 30 seeds.
+# Each seed sends 600 slots; together they drop some hundreds of sectors.
+STAGE_BENCH := build/output_stage_tb
+STAGE_SEEDS := $(shell seq 1 30)
+output-stage-random:
+	mkdir -p $(STAGE_BENCH)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module output_stage_tb -Mdir $(STAGE_BENCH)/obj -j 4 \
+	  rtl/lawu_jdd_pkg.sv rtl/skid_buffer.sv rtl/clock_gate.sv rtl/output_stage.sv \
+	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/output_stage_tb.sv > $(STAGE_BENCH)/build.log 2>&1
+	for seed in $(STAGE_SEEDS); do \
+	  $(STAGE_BENCH)/obj/Voutput_stage_tb +seed=$$seed > $(STAGE_BENCH)/seed_$$seed.log 2>&1 || true; \
+	  grep -qx 'OUTPUT STAGE PASS' $(STAGE_BENCH)/seed_$$seed.log || { tail -n 3 $(STAGE_BENCH)/seed_$$seed.log; exit 1; }; \
+	  grep '^seed' $(STAGE_BENCH)/seed_$$seed.log; \
+	done
 
 # PICTURE
 # doc/images/placed.png is drawn from the placed DEF by this target.
