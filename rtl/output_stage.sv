@@ -630,11 +630,11 @@ module output_stage (
       for (int j = 0; j < SECTORS; j++) begin
         owners[j] = record_valid[j] && record_mask[j][r];
       end
-      ring_shared[r] = !$onehot0(owners);
+      ring_shared[r] = (owners & (owners - 1'b1)) != '0;
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(damage_all))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (damage_all & (damage_all - 1'b1)) == '0)
     else $error("output_stage: one overwrite damaged two positions");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) ring_shared == '0)
     else $error("output_stage: two waiting positions hold data in one ring slot");
