@@ -156,6 +156,86 @@ detailed_placement
 # The tree builder may copy gates further where that pays.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew -clone_clock_gates
 
+# LANE CLOCK CELLS
+# The lanes' region keeps cells that are not its members out, so legalisation put the tree's buffers and the
+# gate copies of the lanes on the region's two edges, 42 um apart: 177 clock buffers stood on its west edge and
+# 88 on its east one, and a branch crossed the region twice between its leaf buffer, its gate and its
+# registers. Such branches reached their gates up to 63 ps after the earliest, and the skew at SS was 136.6 ps
+# on the flow's extraction. Each clock buffer or gate whose loads lie mostly in the region, taken from the
+# registers upwards, joins the region at the middle of its loads: 122.8 ps, 208 fewer hold buffers (run r22).
+set lanes_group [$block findGroup lanes]
+set lanes_box [lindex [[$lanes_group getRegion] getBoundaries] 0]
+proc clock_loads {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend loads $load }
+      }
+      return $loads
+    }
+  }
+  return {}
+}
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      dict set clock_cells [$inst getName] $inst
+    }
+  }
+}
+set moved {}
+set lane_moves 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set ready {}
+  dict for {name inst} $clock_cells {
+    if {[dict exists $moved $name] || [$inst getGroup] ne "NULL"} continue
+    set loads [clock_loads $inst]
+    if {![llength $loads]} continue
+    set waiting 0
+    foreach load $loads {
+      set load_name [[$load getInst] getName]
+      if {[dict exists $clock_cells $load_name] && ![dict exists $moved $load_name] && [[$load getInst] getGroup] eq "NULL"} {
+        set waiting 1
+        break
+      }
+    }
+    if {!$waiting} { lappend ready $inst }
+  }
+  if {![llength $ready]} break
+  foreach inst $ready {
+    dict set moved [$inst getName] 1
+    set sx 0
+    set sy 0
+    set inside 0
+    set loads [clock_loads $inst]
+    foreach load $loads {
+      lassign [pin_center $load] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      if {$x >= [$lanes_box xMin] && $x <= [$lanes_box xMax] && $y >= [$lanes_box yMin] && $y <= [$lanes_box yMax]} {
+        incr inside
+      }
+    }
+    if {2 * $inside < [llength $loads]} continue
+    set master [$inst getMaster]
+    set cx [expr {$sx / [llength $loads] - [$master getWidth] / 2}]
+    set cy [expr {$sy / [llength $loads]}]
+    set cx [expr {max([$lanes_box xMin], min([$lanes_box xMax] - [$master getWidth], $cx))}]
+    set cy [expr {max([$lanes_box yMin], min([$lanes_box yMax] - [$master getHeight], $cy))}]
+    $inst setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $lanes_group addInst $inst
+    incr lane_moves
+  }
+}
+puts "cts: $lane_moves clock buffers and gates moved into the lanes' region"
+detailed_placement
+
 set report [open $stage/sram_clocks.txt w]
 set clock_buffer_master [[ord::get_db] findMaster $clock_buffer]
 set sram_buffers 0
