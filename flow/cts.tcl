@@ -157,10 +157,10 @@ detailed_placement
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew -clone_clock_gates
 
 # LANE CLOCK CELLS
-# The lanes' region keeps cells that are not its members out, so legalisation put the tree's buffers and the
-# gate copies of the lanes on the region's two edges, 42 um apart: 177 clock buffers stood on its west edge and
-# 88 on its east one, and a branch crossed the region twice between its leaf buffer, its gate and its
-# registers. Such branches reached their gates up to 63 ps after the earliest, and the skew at SS was 136.6 ps
+# The lanes' region and the register file's, which abut, keep cells that are not their members out, so
+# legalisation put the tree's buffers and the gate copies of the lanes on the two outer edges of the pair,
+# 42 um apart: 177 clock buffers stood on the lanes' west edge and 88 beyond the register file's east edge,
+# and a branch crossed the lanes twice between its leaf buffer, its gate and its registers. Such branches reached their gates up to 63 ps after the earliest, and the skew at SS was 136.6 ps
 # on the flow's extraction. Each clock buffer or gate whose loads lie mostly in the region, taken from the
 # registers upwards, joins the region at the middle of its loads: 122.8 ps, 208 fewer hold buffers (run r22).
 set lanes_group [$block findGroup lanes]
