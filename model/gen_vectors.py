@@ -62,6 +62,9 @@ CASES = {
     # Ten positions, then seven sectors of seven. Sent with 300 idle cycles before each of the last six, they
     # put a flush slot in every eighth slot, in the ring slot of the first sector's last position.
     "ring8": (SectorSpec(49, positions(10)),) + tuple(SectorSpec(50 + number, positions(7)) for number in range(7)),
+    # Sectors of two, three and one positions in turn, so that neighbours at the output never have the same
+    # length and a drop that loses or repeats a sector of zeros changes the framing.
+    "mixed21": tuple(SectorSpec(57 + number, positions((2, 3, 1)[number % 3])) for number in range(21)),
 }
 
 # Runs whose slot timetable the bench checks: the order in which the case's sectors are sent and the idle
@@ -77,11 +80,13 @@ def make_sector(spec):
     # partial position after it carry random bits.
     source = channel.Source(spec.seed)
     complete = spec.pairs // slots.PAIRS_PER_POSITION
-    if complete == code.POSITIONS:
-        info = code.info_from_user(source.bits(code.USER_BITS))
+    if complete == 1:
+        # A single position cannot be terminated, so it carries random bits and decodes with errors.
+        bits = source.bits(2 * slots.PAIRS_PER_POSITION)
+    elif complete == code.POSITIONS:
+        bits = code.encode(code.info_from_user(source.bits(code.USER_BITS))).reshape(-1)
     else:
-        info = source.bits(code.info_bits(complete))
-    bits = code.encode(info, complete).reshape(-1)
+        bits = code.encode(source.bits(code.info_bits(complete)), complete).reshape(-1)
     filler = source.bits(2 * spec.pairs - bits.size)
     samples = channel.read_samples(np.concatenate([bits, filler]), spec.taps, spec.sigma, source)
     return slots.Sector(samples, spec.taps), bits
