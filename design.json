@@ -82,7 +82,7 @@
       "+test=cut",
       "+test=targets,commit_busy",
       "+test=idle",
-      "+test=saturate,stall_short,stall_sixteen,stall_ring,stall_drop",
+      "+test=saturate,stall_short,stall_sixteen,stall_ring,stall_drop,stall_mixed",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",

@@ -1867,6 +1867,55 @@ module lawu_jdd_bench #(
     finish_stall_run();
   endtask
 
+  // Sectors of two, three and one positions in turn, the first ten back to
+  // back and the rest in groups of three, each group followed by 600 idle
+  // cycles and so by two flush slots. The flush slots fall in ring slots 2
+  // and 3, so both positions of sector 9 keep their data. At the first drop
+  // sector 8 (one position of zeros) and sector 9 are the eighth and ninth
+  // sectors behind the head. Both readies drop after the head's first two
+  // beats and return in cycle 60 of slot 47, after three drops and in a
+  // slot in which no first position leaves.
+  localparam int MIXED_KEPT_SECTOR = 9;
+  localparam int MIXED_GAP = 600;
+  localparam int MIXED_STALL_SLOTS = 41;  // from the head's P-6 slot to the return of the readies
+  localparam int MIXED_GAPS_IN_STALL = 3;
+
+  task automatic run_stall_mixed();
+    int head;
+    longint stop;
+
+    start_stall_run("mixed21");
+    rule_checked = {LONG_STALL_RULE, ", and a whole all-zero sector is dropped only when a further sector leaves the window while 16 wait"};
+    head = position_serial;
+    fork
+      begin
+        for (int s = 0; s < case_count; s++) begin
+          send_sector(case_first + s);
+          if (s > MIXED_KEPT_SECTOR && (s - MIXED_KEPT_SECTOR) % 3 == 0) idle_samples(MIXED_GAP);
+        end
+        idle_samples(1);
+      end
+      begin
+        while (!completion_cycle.exists(head + WINDOW_SLOTS)) @(posedge clk);
+        stop = completion_cycle[head + WINDOW_SLOTS] + 1 + STALL_START + MIXED_STALL_SLOTS * SLOT_CYCLES
+               + MIXED_GAPS_IN_STALL * (MIXED_GAP - 2 * SLOT_CYCLES);
+        while (hd_beats_taken < DROP_HEAD_BEATS) @(posedge clk);
+        hold_readies(head, cycle + 1, stop);
+      end
+    join
+    if (stop != slot_cycle[position_slot[head] + WINDOW_SLOTS + MIXED_STALL_SLOTS] + STALL_START) begin
+      fail("bench: the readies do not return in cycle 60 of a slot");
+    end
+    if (dropped_positions == 0) fail("bench: the stall never left 16 sectors waiting");
+
+    wait_output_done(16000);
+    for (int serial = sector_first[MIXED_KEPT_SECTOR]; serial < sector_first[MIXED_KEPT_SECTOR + 1]; serial++) begin
+      if (overwrite_cycle.exists(serial)) fail($sformatf("bench: a position wrote into the ring slot of serial %0d", serial));
+      expect_kept(serial);
+    end
+    finish_stall_run();
+  endtask
+
   // Sectors A, B, B, A back to back. Each later set is committed 100 cycles
   // after smp_sof, while the previous sector still holds the idle set, so a
   // copy that came too early would change that sector's last positions.
@@ -2344,6 +2393,7 @@ module lawu_jdd_bench #(
         "stall_sixteen": run_stall_sixteen();
         "stall_ring": run_stall_ring();
         "stall_drop": run_stall_drop();
+        "stall_mixed": run_stall_mixed();
         "flush_edge": run_flush_edge();
         "commit_busy": run_commit_busy();
         default: fail({"unknown test '", test_name, "'"});
