@@ -1,21 +1,21 @@
 name,figure,value
 lawu_jdd,bench_bits_per_cycle,2
-lawu_jdd,bench_cycles,40776
-lawu_jdd,cell_area_um2,20785.4
-lawu_jdd,core_area_um2,53265.2
-lawu_jdd,die_area_um2,55335.3
-lawu_jdd,die_aspect,1.59988
+lawu_jdd,bench_cycles,40778
+lawu_jdd,cell_area_um2,21008.4
+lawu_jdd,core_area_um2,53345.9
+lawu_jdd,die_area_um2,55417.7
+lawu_jdd,die_aspect,1.60041
 lawu_jdd,excepted_endpoints,508
 lawu_jdd,exceptions,18
-lawu_jdd,hold_slack_ns,0.008625
+lawu_jdd,hold_slack_ns,0.009965
 lawu_jdd,max_delays_ns,13
 lawu_jdd,period_ns,1
-lawu_jdd,power_mw,131.917
-lawu_jdd,setup_slack_ns,0.020098
-lawu_jdd,standard_cell_power_mw,70.9738
-lawu_jdd,synth_cells,104725
-lawu_jdd,timed_endpoints,126156
-lawu_jdd,wire_length_um,1.13673e+06
+lawu_jdd,power_mw,132.309
+lawu_jdd,setup_slack_ns,0.017689
+lawu_jdd,standard_cell_power_mw,71.3169
+lawu_jdd,synth_cells,105201
+lawu_jdd,timed_endpoints,126096
+lawu_jdd,wire_length_um,1.15143e+06
 lawu_jdd_eco1,bench_bits_per_cycle,2
 lawu_jdd_eco1,bench_cycles,40776
 lawu_jdd_eco1,cell_area_um2,21216.3
