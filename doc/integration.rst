@@ -24,31 +24,35 @@ out.
 Release 2.0, not yet signed off
 -------------------------------
 
-Release 2.0 rebuilds the block from the RTL, and main's block adds three
-repairs of the RTL to it (the output stage no longer drops a position after
-a long stall of both streams, no flush slot starts in the cycle in which a
-pair is taken, and a commit no longer waits past the last turbo pass on its
-set). Its release run (run r21, commit ``ff5aad1``) is not signed off
-(SIGNOFF OPEN on the cell and area goals), so nothing below changes for
-hand-off yet. What the SoC team should expect from it, on run r21's layout:
+Release 2.0 rebuilds the block from the RTL, and main's block adds repairs
+of the RTL to it: no flush slot starts in the cycle in which a pair is
+taken, a commit no longer waits past the last turbo pass on its set, and the
+output stage keeps every position of up to 16 waiting sectors however long
+both streams stall, dropping only whole sectors of zeros beyond that
+(interface note, section Output streams). Its release run (run r22, commit
+``e11b086``) is not signed off (SIGNOFF OPEN on the cell and area goals),
+so nothing below changes for hand-off yet. What the SoC team should expect
+from it, on run r22's layout:
 
-* The die keeps 52% and 1.6:1 and comes out at 185.976 x 297.540 um
-  (55,335 um2, 1.5999:1), against 186.03 x 297.54 um.
-* Every pin keeps its edge, layer and order. Against release 1.1 the north
-  and south pins move by 0 to -0.096 um, towards the origin, and the west
-  pins keep their places.
+* The die keeps 52% and 1.6:1 and comes out at 186.084 x 297.810 um
+  (55,418 um2, 1.6004:1), against 186.03 x 297.54 um.
+* Every pin keeps its edge, layer and order. Against run r21's layout
+  (185.976 x 297.540 um) the north pins move up by 0.270 um and along the
+  edge by 0 to +0.144 um, the south pins by 0 to +0.144 um, and the west
+  pins up by 0 to +0.288 um; run r21's north and south pins stood 0 to
+  -0.096 um from release 1.1's, and its west pins on them.
 * The feed points of ``signoff/lawu_jdd.common.toml`` hold for this die, and
   ``make check-feed`` passes on them.
-* One copy draws 131.9 mW on the workload at TT (standard cells 71.0 mW,
-  SRAM models 60.9), against 143.2 mW. The static drop is VDD 1.63% and
+* One copy draws 132.3 mW on the workload at TT (standard cells 71.32 mW,
+  SRAM models 61.0), against 143.2 mW. The static drop is VDD 1.62% and
   VSS 1.47% at the same feed points.
-* ``clk`` insertion at SS runs from 346.3 to 503.4 ps on sign-off's
-  extraction (layout report of run r21), against 363.8 to 568.3 ps, and at
-  FF from 192.5 to 287.7 ps. A top that balances its own registers to the
+* ``clk`` insertion at SS runs from 357.7 to 488.4 ps on sign-off's
+  extraction (layout report of run r22), against 363.8 to 568.3 ps, and at
+  FF from 190.0 to 273.2 ps. A top that balances its own registers to the
   block's clock pin should take these figures, not release 1.1's.
-* The scan chains keep their ports. 15 chains carry 1,975 to 1,977 flops on
-  ``clk`` (release 1.1: 1,938 to 1,952) and one 274 on ``s_axi_aclk``, so
-  a full load takes 1,977 shift cycles (19.8 us at 100 MHz).
+* The scan chains keep their ports. 15 chains carry 1,975 flops each on
+  ``clk`` (release 1.1: 1,938 to 1,952) and one 274 on ``s_axi_aclk``, so a
+  full load takes 1,975 shift cycles (19.75 us at 100 MHz).
 
 The views, outline and timing figures for hand-off will come from the run that
 signs release 2.0 off.
