@@ -60,9 +60,9 @@ test or run that covers it. Bench runs are named as ``+test=NAME``.
    * - DR-6
      - An output overrun inside a position breaks the stream framing.
      - high
-     - A position is always sent in full, with zero data from its first
-       overwritten CB, and with its markers. A sticky flag keeps the first
-       damaged position.
+     - A position that is sent is sent in full, with zero data from its
+       first overwritten CB, and with its markers. A sticky flag keeps the
+       first damaged position.
      - ``overrun``.
    * - DR-7
      - Detector state at a sector's ends depends on power-up state and on the

@@ -143,24 +143,26 @@ A formatter that counts beats between the markers therefore keeps its framing
 after an overrun.
 
 * The output may fall two slots behind. A position that is not sent in time
-  is still sent in full, with its markers. Its data end with the first
-  first-pass write of the position that takes over its ring slot, which
-  lands 95 cycles after the last sample pair of that position. The CBs
-  that the output stage has read before that cycle keep their data, and the
-  CB read in that cycle or later, with every CB after it, is sent as zeros.
-  A position that is still waiting then is all zeros. The overrun flag is set
-  with the number of the first damaged position.
-* However long both streams stall, every position is sent in full with its
-  markers, a position is sent with its data while its ring slot still holds
-  them, and a sector is sent whole or not at all. A sector waits at the output
-  from the leave of its first position until the last CB of its last position
-  has been read, and at most 16 sectors wait. When the first position of
-  another sector leaves the window while 16 wait, the oldest waiting sector
-  is dropped whole that has left the window whole, each of whose positions
-  has had its ring slot overwritten since it left, and of which no position
-  is being read or is the next to be read. Such a sector always exists, since at most eight
-  waiting positions hold data, one in each ring slot. Its positions were
-  counted and flagged when they were damaged.
+  is still sent in full, with its markers, unless its sector is dropped
+  (next item). Its data end with the first first-pass write of the position
+  that takes over its ring slot, which lands 95 cycles after the last sample
+  pair of that position. The CBs that the output stage has read before that
+  cycle keep their data, and the CB read in that cycle or later, with every
+  CB after it, is sent as zeros. A position that is still waiting then is
+  all zeros. The overrun flag is set with the number of the first damaged
+  position.
+* However long both streams stall, a position that is sent is sent in full
+  with its markers, a position is sent with its data while its ring slot
+  still holds them, and a sector is sent whole or not at all. A sector waits
+  at the output from the leave of its first position until the last CB of
+  its last position has been read, and at most 16 sectors wait. When the
+  first position of another sector leaves the window while 16 wait, the
+  oldest waiting sector is dropped whole that has left the window whole,
+  each of whose positions has had its ring slot overwritten since it left,
+  and of which no position is being read or is the next to be read. Such a
+  sector always exists, since at most eight waiting positions hold data, one
+  in each ring slot. Its positions were counted and flagged when they were
+  damaged.
 * ``hd_valid`` and ``so_valid`` are low while the core is in reset. A beat is
   transferred in a cycle with valid and ready high.
 

@@ -505,7 +505,8 @@ registers, so their rows may include each other's paths.
 Output streams
 --------------
 
-Each entry that leaves the window is streamed out in full: 8 beats of 64 hard
+Each entry that leaves the window is streamed out in full, unless its sector
+is dropped (interface note, section Output streams): 8 beats of 64 hard
 decisions and 32 beats of 16 soft values. Beat ``k`` of the hard-decision
 stream holds bits ``64k`` to ``64k+63`` of the position, bit ``i`` in
 ``hd_data[i]``, with 1 for a negative APP. Beat ``k`` of the soft stream holds
@@ -520,8 +521,8 @@ in ``so_data[6i+5:6i]``.
   of hard-decision beats taken.
 * Overrun: the output can fall up to two slots behind. A position whose ring
   slot is overwritten by the first pass before it has been sent is still sent
-  in full, with zeros from the CB that section Sector edges and configuration
-  gives, and with its markers in place. A sticky flag keeps the number of the first damaged
+  in full, unless its sector is dropped, with zeros from the CB that section
+  Sector edges and configuration gives, and with its markers in place. A sticky flag keeps the number of the first damaged
   position (its sector count modulo 256 and its index).
 
 Sector edges and configuration

@@ -1733,12 +1733,13 @@ module lawu_jdd_bench #(
 
   // SHORT SECTORS UNDER LONG STALLS
   // Sectors of two or seven positions, so that many sectors wait at the
-  // output. Every position must come out in order with its sector's markers.
+  // output. Every position of a sector that is not dropped must come out in
+  // order with its sector's markers.
   // Behind the head, a position whose ring slot was overwritten during the
   // stall is all zeros, and one whose slot was not keeps its data up to the
   // CB read at the overwrite. The flag names the first damaged position,
   // and DROP_COUNT counts a dropped position once, for its damage.
-  localparam string LONG_STALL_RULE = {"however long both streams stall, every position is sent in full with its markers, ",
+  localparam string LONG_STALL_RULE = {"however long both streams stall, a position that is sent is sent in full with its markers, ",
                                        "a position that still holds data is sent with that data, and a sector is never sent in part"};
   localparam int TWOS_FLUSH_SECTOR = 17;  // follows 300 idle cycles in stall_short
   localparam int TWOS_KEPT = 26;          // its ring slot is next taken by a flush slot
